@@ -44,10 +44,11 @@ pdn: $(B)/pdn.odb
 place: $(B)/place.odb
 
 # a stage reruns when the content of its inputs changes, not their dates, since each stamp holds a hash of the
-# stage's input files and settings and is rewritten only when that hash changes
+# stage's input files and settings and is rewritten only when that hash changes. The files' paths are left out of
+# the hash, so a build folder can be moved
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -72,7 +73,7 @@ $(B)/pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log > /dev/null
 
 $(STAMPS)/place: $(B)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/ports.tcl constraints/*.sdc $(B)/pdn.odb,$(PLATFORM_DIR) $(PLACE_DENSITY) $(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/place.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/pdn.odb,$(PLATFORM_DIR) $(PLACE_DENSITY) $(THREADS) $(shell $(OPENROAD) -version))
 
 # the placement picture is drawn without a display
 $(B)/place.odb: $(STAMPS)/place
@@ -96,10 +97,10 @@ ci: test ci-place
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(B)/global_place.odb
 
 # the README's layout picture, from the routed database without fill
-picture: $(B)/route.odb
-	PICTURE_DB=$(B)/route.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
+picture: $(B)/eco.odb
+	PICTURE_DB=$(B)/eco.odb PICTURE_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/picture.tcl
 
 clean:
 	rm -rf $(B)
 
--include flow/make/backend_cts.mk flow/make/backend_route.mk flow/make/checks.mk
+-include flow/make/backend_cts.mk flow/make/backend_route.mk flow/make/views.mk flow/make/checks.mk

@@ -244,6 +244,51 @@ after every strip.
 A load word is written only after the drain of the same bank has finished,
 so a load never overwrites a word that has not been drained.
 
+Load and drain
+--------------
+
+The DMA drives the idle side of both banks with a separate set of request
+registers for each bank: macro enables, write enable, address and write data.
+A bank's write-data register is loaded only when that bank is written. No
+flip-flop drives the data pins of both macro columns.
+
+A drain reads up to one word a cycle from the R, C0 or C1 macro that the word
+count selects. Each read carries a tag, the macro it reads, which follows it
+down a pipeline of its own bank to the read-data registers. Word 1,535 also
+carries a last flag. Read data is selected within its own column, and no
+read-data register drives logic in the other column.
+
+.. list-table:: Drain pipeline
+   :header-rows: 1
+
+   * - cycle
+     - at the end of the cycle
+   * - 0
+     - the read is issued, the bank's DMA request registers load and a buffer
+       entry is reserved
+   * - 1
+     - the macro pin registers load
+   * - 2
+     - the macro reads
+   * - 3
+     - the read-data registers load
+   * - 4
+     - the bank's drain register (64 bits) loads the R, C0 or C1 read data
+       that the bank's read tag selects
+   * - 5
+     - a drain buffer entry is written from the drain register of the bank
+       being drained
+   * - 6
+     - the earliest pop loads ``st_data``, ``st_valid`` and ``st_last``
+
+A word is therefore offered on ``st_`` seven cycles after its read is
+issued. An entry of the drain buffer is reserved from the edge after the
+issue to the edge after the pop, which is at least six cycles, and a read is
+issued only while fewer entries than the buffer's depth are reserved. A
+drain that issues one word every cycle holds six entries at each issue, so
+the buffer has seven entries and the drain runs at one word per cycle while
+``st_ready`` is high.
+
 Engine schedule
 ===============
 
@@ -557,14 +602,21 @@ stitched after placement.
 Floorplan
 =========
 
-The block is a rectangle of 1.6 to 1 with its long edges north and south.
-The core is sized so that the scan-inserted standard cells fill 54% of the
-core area that the macros leave free. The eight macros (784.48 by 191.34 um,
-signal pins on Metal2 along one long edge, supplies on Metal4) stand in two
-columns, bank A flush with the west core edge and bank B flush with the east.
-From north to south each column holds R (pins facing north), C0 (pins facing
-south), the central band, C1 (pins facing north) and S (pins facing south).
-Back-to-back macros stand 5.22 um apart, the first row pitch above the 1.8 um
+The die is 1,962.24 by 1,226.40 um, exactly 1.6 to 1, with its long edges
+north and south. The core is 1,946.88 by 1,217.16 um (322 rows), 16 sites in
+from the east and west edges, one row from the south edge and 1.68 um from
+the north edge, because the core's lower edge must lie on the row grid. Both
+were derived once at RTL freeze, when the scan-inserted standard cells filled
+54% of the core area that the macros leave free, and are fixed figures of the
+floorplan script since then. A later netlist keeps the outline and reports its
+own utilization.
+
+The eight macros (784.48 by 191.34 um, signal pins on Metal2 along one long
+edge, supplies on Metal4) stand in two columns, bank A flush with the west
+core edge and bank B flush with the east. From north to south each column
+holds R (pins facing north), C0 (pins facing south), the central band, C1
+(pins facing north) and S (pins facing south). Back-to-back macros stand
+1.86 um apart, the first multiple of the 0.42 um track pitch above the 1.8 um
 of p-well that the kit's rules need between two macros' n-wells.
 
 .. list-table:: Regions
@@ -574,27 +626,101 @@ of p-well that the kit's rules need between two macros' n-wells.
      - size
      - contents
    * - north strip
-     - 75.6 um by the core width
-     - ``ld_`` and ``st_`` port registers, DMA, R pin registers
+     - 22 rows (83.2 um) by the core width
+     - R pin registers and the DMA's write-data registers of each column
    * - central band
-     - 279.7 um by the core width
-     - C0 and C1 pin registers, each bank's merge between its C0 and C1, warp,
-       weight and output at the east, staging and ring at the west
+     - 74 rows (279.7 um) by the core width
+     - C0 and C1 pin registers, each bank's merge and drain selection
+       between its C0 and C1, warp, weight and output at the east, staging
+       and ring at the west
    * - middle channel
-     - 377 um between the columns
+     - 377.6 um between the columns
      - window where the channel crosses the band, lanes above and below it,
-       selector, clock root
+       selector, DMA and drain buffer, port registers of ``ld_`` and ``st_``,
+       clock root
    * - south strip
-     - 75.6 um by the core width
-     - S pin registers, scan ports
+     - 22 rows (83.2 um) by the core width
+     - S pin registers
 
-``ld_`` and ``st_`` pins lie on the north edge, ``sf_``, ``ring_`` and the
-ring clock and reset on the west edge within the band's height, ``sc_`` on the
-east edge within the band's height, and ``clk``, ``rst_n`` and the scan ports
-on the south edge. Signals route on Metal2 to TopMetal1, and over the macros
-only Metal5 and TopMetal1 are free. The grid has Metal1 rails, Metal5 stripes
-over each macro's Metal4 supply pins, and TopMetal1 stripes as the block's
-supply pins. TopMetal2 is left to the chip.
+Pins
+----
+
+Every port is placed by the floorplan script at a fixed position, buses in
+bit order, on every second track (0.96 um apart on Metal2 along the north and
+south edges, 0.84 um apart on Metal3 along the west and east edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - position
+   * - north
+     - ``ld_data[0]`` to ``[63]``, ``ld_valid``, ``ld_last``, ``ld_ready``,
+       then ``st_data[0]`` to ``[63]``, ``st_valid``, ``st_last``,
+       ``st_ready``
+     - over the middle channel, the load bus west of its centre line and
+       the store bus east of it, 7.7 um apart
+   * - west
+     - ``sf_``, ``ring_clk``, ``ring_rst_n``, ``ring_in_``, ``ring_out_``
+     - centred on the central band
+   * - east
+     - ``sc_``
+     - centred on the central band
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, then ``clk``, ``rst_n``,
+       then ``scan_out``
+     - ``clk`` on the middle channel's centre line, the rest beside it
+
+``clk`` enters at the foot of the middle channel, so its trunk runs straight
+up the channel to the clock root in the band. Signals route on Metal2 to
+TopMetal1, and over the macros only Metal5 and TopMetal1 are free. The grid
+has Metal1 rails, Metal5 stripes over each macro's Metal4 supply pins, and
+TopMetal1 stripes as the block's supply pins. TopMetal2 is left to the chip.
+
+Stall distribution
+------------------
+
+The stall register sits at the east end of the band, next to ``sc_ready``.
+It drives the enables of the clock gates of every engine register group and,
+through each bank's hold logic, the bank's four pin clock gates and the
+A_MEN pins of all eight macros, within one cycle. The budget at the slow
+corner, counted from the stall register's clock arrival at the mean register
+arrival (3.60 ns in run 006), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - capture clock
+     - setup and uncertainty
+     - clock-to-output
+     - left for gates and wires
+   * - clock gate enable (GATE)
+     - 2.85 ns, one tree level ahead of the registers
+     - 0.55 + 0.25 ns
+     - 0.42 ns
+     - 6.36 ns
+   * - macro A_MEN
+     - 1.65 ns, the macro clock advance of 1.9 to 2.0 ns
+     - up to 0.6 + 0.25 ns
+     - 0.42 ns
+     - 5.11 ns
+
+The farthest endpoint, bank A's S macro, is about 2.3 mm of wire from the
+register. With a repeater every 300 um (about 0.2 ns each) and three gates of
+bank logic (about 0.5 ns), the path takes about 2.1 ns of the 5.11 ns, so one
+stall register serves the whole block and no copy per region is needed. The
+distribution is built after global placement: every net of the stall's
+fan-out cone that spans more than 300 um gets clusters of up to eight loads
+within 150 um, each driven by a sg13g2_buf_4, on a trunk of sg13g2_buf_8
+repeaters every 300 um from the driver towards the farthest cluster.
+
+The macro clock advance is set by the macros' own branch from the clock root.
+At the slow corner it is 1.9 to 2.0 ns against an input hold need of up to
+0.99 ns (A_DIN, A_BM), and at the fast corner about 0.86 ns against 0.41 ns.
+The write side keeps 8.33 - 2.0 - 0.6 - 0.25 = 5.5 ns for its registers and
+wires, and the read path gains the same 2.0 ns.
 
 Sizes and margins
 =================
@@ -606,14 +732,16 @@ Sizes and margins
      - derivation
      - value
    * - core area
-     - 631,123 um2 of scan-inserted cells / 0.54 + 1,200,819 um2 of macros
+     - at RTL freeze, 631,123 um2 of scan-inserted cells / 0.54 + 1,200,819
+       um2 of macros, rounded to whole rows and sites at 1.6 to 1
      - 2.37 mm2, 1,946.88 by 1,217.16 um
    * - die area
-     - core and a margin of two rows and 16 sites
-     - 1,962.24 by 1,232.28 um, 2,418,029 um2
+     - core, 16 sites east and west, and 9.24 um north and south together
+       for exactly 1.6 to 1
+     - 1,962.24 by 1,226.40 um, 2,406,491 um2
    * - middle channel
      - core width less two macro widths
-     - 377.9 um
+     - 377.6 um
    * - strip period
      - 32 prologue cycles, 32 block slots of 128, 64 cycles of selection and
        128 of the last merge, and one cycle to swap banks
@@ -637,7 +765,18 @@ Sizes and margins
 RTL freeze
 ==========
 
-The RTL is frozen at commit 76478b1, from which every later layout is built.
-The 54% rule gives the frozen netlist a die of 1,962.24 by 1,232.28 um
-(2,418,029 um2), from run 002. Later RTL changes need a reason from a report,
-a review or a failing test.
+The RTL was frozen at commit 76478b1. The 54% rule gave the frozen netlist a
+core of 1,946.88 by 1,217.16 um (run 002), and the die was then set to
+1,962.24 by 1,226.40 um, exactly 1.6 to 1. Later RTL changes need a reason
+from a report, a review or a failing test, and keep the outline.
+
+One change was made after freeze. Run 006's sign-off showed that the DMA's
+single write-data register drove the data pin registers of six macros in both
+columns (530.6 fF against 300 fF) and that the drain buffer gathered six
+macros' read data through one multiplexer (-1.266 ns at the slow corner). The
+DMA now has a write-data register for each column and selects each column's
+read data into a register of its own before the drain buffer, as described
+under Load and drain. The change adds 273 flip-flops (utilization 55.8% at
+the floorplan) and one cycle of drain latency. It was reviewed against this
+specification with concrete cases (see the design review), and the bench,
+coverage and mutants were run again on it.

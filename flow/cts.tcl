@@ -12,7 +12,7 @@ read_liberty -corner slow $::env(SRAM_LIB_SLOW)
 read_liberty -corner fast $::env(CELL_LIB_FAST)
 read_liberty -corner fast $::env(SRAM_LIB_FAST)
 read_db $build/scan.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
 read_sdc $::env(SDC_FUNC)
@@ -61,9 +61,9 @@ proc add_buffer {master name x y input {output ""}} {
 }
 
 # clock trunk
-# the clk pin lies on the south edge under bank A, so the trunk runs east along the south strip to the middle channel
-# and up the channel to the root in the central band, with a buffer every 300 um. Its nets have a single sink each,
-# which the tree builder passes over, so the tree starts at the root
+# the clk pin lies on the south edge at the foot of the middle channel, so the trunk runs up the channel to the root in
+# the central band, with a buffer every 300 um. Its nets have a single sink each, which the tree builder passes over,
+# so the tree starts at the root
 set clk_net [[$block findBTerm clk] getNet]
 set root_net [odb::dbNet_create $block clk_root]
 $root_net setSigType CLOCK
@@ -316,6 +316,47 @@ close $balance
 detailed_placement
 estimate_parasitics -placement
 
+# port register balancing
+# Port budgets count from the mean arrival at the registers, so a port register far from that mean gains or loses the
+# difference. Registers on the clk ports that arrive early are given buffers of their own ahead of the clock pin until
+# all lie within 0.2 ns of the latest, measured at the slow corner, where the spread is largest
+proc port_registers {} {
+  set inputs [get_ports -quiet {sf_* ld_* st_ready sc_ready}]
+  set outputs [get_ports -quiet {sf_ready ld_ready st_data* st_valid st_last sc_data* sc_valid sc_last}]
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
+                  [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $pin] == 1} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+sta::worst_slack_cmd max
+set port_pins [port_registers]
+set arrivals [lmap pin $port_pins { lindex [clock_arrival $pin slow] 1 }]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set port_buffers 0
+set port_buffer_delay 0.12
+foreach pin $port_pins arrival $arrivals {
+  set count [expr {min(4, int(ceil(($latest - 0.2 - $arrival) / $port_buffer_delay)))}]
+  if {$count <= 0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  set net [$iterm getNet]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [add_buffer sg13g2_buf_2 clkbuf_port_$port_buffers $x $y $net]
+    incr port_buffers
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+detailed_placement
+estimate_parasitics -placement
+
 # constraints after the tree
 # the port budgets count from the mean register arrival, which only the built tree gives
 set ::clock_tree_built 1
@@ -423,6 +464,7 @@ set report [open $reports/cts.txt w]
 puts $report [format "%-34s %d" "trunk buffers" [expr {$trunk_steps + 1}]]
 puts $report [format "%-34s %d" "buffers added by clock net repair" $split_nets]
 puts $report [format "%-34s %d" "buffers added by branch balancing" $balance_buffers]
+puts $report [format "%-34s %d" "buffers added ahead of port registers" $port_buffers]
 puts $report [format "%-34s %d" "cells added by timing repair" [tcl::mathop::+ 0 {*}[dict values $cells_added]]]
 foreach master [lsort [dict keys $cells_added]] {
   puts $report [format "%-34s %d" "  $master" [dict get $cells_added $master]]

@@ -3,7 +3,7 @@ set reports $build/reports
 set top $::env(TOP)
 set_thread_count $::env(THREADS)
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # fill

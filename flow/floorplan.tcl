@@ -74,9 +74,14 @@ foreach bank {a b} {
   }
 }
 
-# core size
-set utilization 0.54
-set aspect 1.6
+# outline
+# the core and die were fixed at RTL freeze (see the specification), so later netlists change the utilization and not
+# the outline. The die is 1.6:1 with margins of 16 sites east and west, one row south and the rest north, since the
+# core's lower edge must lie on the row grid
+set core_width 1946.88
+set core_height 1217.16
+set die_width 1962.24
+set die_height 1226.40
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite CoreSite]
   if {$site ne "NULL"} break
@@ -85,12 +90,10 @@ set site_dbu [$site getWidth]
 set row_dbu [$site getHeight]
 set site_width [ord::dbu_to_microns $site_dbu]
 set row_height [ord::dbu_to_microns $row_dbu]
-set core_area [expr {$cell_area / $utilization + $macro_area}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-
-set core_sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$core_sites * $site_width}]
+set rows [expr {round($core_height / $row_height)}]
+set core_sites [expr {round($core_width / $site_width)}]
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y $row_height
 
 # columns of R, C0, central band, C1, S
 set macro_rows [expr {int(ceil($macro_height / $row_height))}]
@@ -102,11 +105,6 @@ if {$south_rows < 2} {
   error "the core of $core_width x $core_height um leaves $strip_rows rows for the north and south strips"
 }
 
-# die
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

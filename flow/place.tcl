@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 read_db $build/pdn.odb
 read_liberty $::env(CELL_LIB_SLOW)
 read_liberty $::env(SRAM_LIB_SLOW)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
 set block [ord::get_db_block]
@@ -28,10 +28,6 @@ if {[string match "*unconstrained endpoint*" $setup_issues]} {
 }
 
 # global placement
-# ports are placed once the cells have a first position, and the cells follow them in the second pass
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-source [file join [file dirname [info script]] ports.tcl]
-place_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # the registers on the macro pins, held so far, may now be resized and legalized with the rest
@@ -44,6 +40,141 @@ foreach inst [$block getInsts] {
 if {$::env(PLACE_STOP) eq "global"} {
   write_db $build/global_place.odb
   exit
+}
+
+# stall distribution
+# The stall register at the east end of the band reaches the clock gates of every register group and the enables of
+# all eight macros within one cycle. Each net of its fan-out cone that spans more than 300 um gets a designed tree:
+# its loads are gathered into clusters of up to 8 within 150 um, each driven by a sg13g2_buf_4 at its centre, and
+# the clusters hang on a trunk of sg13g2_buf_8 repeaters every 300 um from the driver towards the farthest cluster.
+# Generic repair would give these nets the small buffers that the estimates call for
+proc stall_cone {register depth} {
+  set nets {}
+  set frontier [list [[$register findITerm Q] getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $nets $net]} continue
+      dict set nets $net $level
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $nets]
+}
+
+proc new_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+set stall_buffers 0
+set reach [ord::microns_to_dbu 150]
+set step [ord::microns_to_dbu 300]
+foreach net [stall_cone [$block findInst u_out.stall_reg] 4] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+    }
+  }
+  if {![llength $loads]} continue
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  lappend xs $driver_x
+  lappend ys $driver_y
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $step} continue
+
+  # clusters
+  set clusters {}
+  foreach load [lsort -integer -index 0 $loads] {
+    lassign $load x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set cluster [lindex $clusters $index]
+      lassign [lindex $cluster 0] first_x first_y
+      if {[llength $cluster] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset clusters $index end+1 $load
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $load]
+    }
+  }
+
+  # trunk from the driver towards the farthest cluster, first along the longer axis
+  set centres {}
+  foreach cluster $clusters {
+    set count [llength $cluster]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 0 }]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 1 }]] / $count}]
+    lappend centres [list $x $y $cluster]
+  }
+  set far [lindex [lsort -integer -decreasing -command [list apply {{x0 y0 a b} {
+    expr {abs([lindex $a 0] - $x0) + abs([lindex $a 1] - $y0) - abs([lindex $b 0] - $x0) - abs([lindex $b 1] - $y0)}
+  }} $driver_x $driver_y] $centres] 0]
+  lassign $far far_x far_y
+  set run_x [expr {$far_x - $driver_x}]
+  set run_y [expr {$far_y - $driver_y}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set taps [list [list $driver_x $driver_y $net]]
+  set tap_net $net
+  set along_x [expr {abs($run_x) >= abs($run_y)}]
+  for {set along $step} {$along < $length} {incr along $step} {
+    set first [expr {$along_x ? abs($run_x) : abs($run_y)}]
+    if {$along <= $first} {
+      set x [expr {$along_x ? $driver_x + ($run_x >= 0 ? $along : -$along) : $driver_x}]
+      set y [expr {$along_x ? $driver_y : $driver_y + ($run_y >= 0 ? $along : -$along)}]
+    } else {
+      set rest [expr {$along - $first}]
+      set x [expr {$along_x ? $far_x : $driver_x + ($run_x >= 0 ? $rest : -$rest)}]
+      set y [expr {$along_x ? $driver_y + ($run_y >= 0 ? $rest : -$rest) : $far_y}]
+    }
+    set tap_net [new_buffer sg13g2_buf_8 stall_trunk_$stall_buffers $x $y $tap_net]
+    incr stall_buffers
+    lappend taps [list $x $y $tap_net]
+  }
+
+  # each cluster on its nearest tap
+  foreach centre $centres {
+    lassign $centre x y cluster
+    set best ""
+    foreach tap $taps {
+      lassign $tap tap_x tap_y candidate
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    set output [new_buffer sg13g2_buf_4 stall_leaf_$stall_buffers $x $y $best]
+    incr stall_buffers
+    foreach load $cluster {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
 }
 
 # port buffers
@@ -191,6 +322,7 @@ save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/
 # summary
 set report [open $reports/place.txt w]
 puts $report [format "%-40s %d" "standard cells" $cells]
+puts $report [format "%-40s %d" "stall distribution buffers" $stall_buffers]
 puts $report [format "%-40s %.0f" "standard cell area (um2)" $cell_area]
 puts $report [format "%-40s %.1f" "utilization outside macros (%)" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 foreach {name box} $regions {

@@ -10,7 +10,7 @@ read_liberty -corner fast $::env(CELL_LIB_FAST)
 read_liberty -corner fast $::env(SRAM_LIB_FAST)
 read_db $build/cts.odb
 set block [ord::get_db_block]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlygate*}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

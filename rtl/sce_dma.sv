@@ -35,14 +35,17 @@ module sce_dma (
 );
 
   localparam logic [10:0] LAST_WORD = 11'd1535;
-  localparam int FIFO_DEPTH = 6;
+  // a drain word is reserved from issue to pop, six cycles at the least, so seven entries let a
+  // drain issue a word every cycle
+  localparam int FIFO_DEPTH = 7;
   localparam logic [2:0] FIFO_FULL = 3'(FIFO_DEPTH);
   localparam logic [2:0] FIFO_LAST_ENTRY = 3'(FIFO_DEPTH - 1);
 
   logic [63:0] load_data;
   logic        load_last;
   logic        load_valid;
-  logic [63:0] write_data;
+  logic [63:0] write_data_a;
+  logic [63:0] write_data_b;
   logic        load_bank;
   logic [1:0]  load_bank_select;
   logic [10:0] load_count;
@@ -66,11 +69,11 @@ module sce_dma (
   logic        write_a;
   logic        write_b;
 
-  logic [2:0]  read_select [3];
-  logic [3:0]  read_last;
-  logic [63:0] r_rdata;
-  logic [63:0] c0_rdata;
-  logic [63:0] c1_rdata;
+  logic [2:0]  read_select_a [4];
+  logic [2:0]  read_select_b [4];
+  logic [4:0]  read_last;
+  logic [63:0] drain_data_a;
+  logic [63:0] drain_data_b;
   logic [63:0] landing_data;
 
   logic [63:0] fifo_data [FIFO_DEPTH];
@@ -173,7 +176,8 @@ module sce_dma (
       dma_we_b <= 1'b0;
       dma_addr_a <= '0;
       dma_addr_b <= '0;
-      write_data <= '0;
+      write_data_a <= '0;
+      write_data_b <= '0;
     end else begin
       dma_en_a <= {3{issue_a}} & drain_select | {3{write_a}} & load_select;
       dma_en_b <= {3{issue_b}} & drain_select | {3{write_b}} & load_select;
@@ -181,37 +185,65 @@ module sce_dma (
       dma_we_b <= write_b;
       dma_addr_a <= issue_a ? drain_count[8:0] : load_count[8:0];
       dma_addr_b <= issue_b ? drain_count[8:0] : load_count[8:0];
-      write_data <= load_data;
+      // write data is kept per column and loaded only on that column's writes, to avoid one
+      // flip-flop driving the din pins of both columns
+      if (write_a) begin
+        write_data_a <= load_data;
+      end
+      if (write_b) begin
+        write_data_b <= load_data;
+      end
     end
   end
 
-  assign dma_wdata_a = write_data;
-  assign dma_wdata_b = write_data;
+  assign dma_wdata_a = write_data_a;
+  assign dma_wdata_b = write_data_b;
 
-  // read tags, aligned with the read-data registers
+  // read tags per bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_select[0] <= '0;
-      read_select[1] <= '0;
-      read_select[2] <= '0;
+      read_select_a[0] <= '0;
+      read_select_a[1] <= '0;
+      read_select_a[2] <= '0;
+      read_select_a[3] <= '0;
+      read_select_b[0] <= '0;
+      read_select_b[1] <= '0;
+      read_select_b[2] <= '0;
+      read_select_b[3] <= '0;
       read_last <= '0;
     end else begin
-      read_select[0] <= drain_bank ? dma_en_b & ~{3{dma_we_b}} : dma_en_a & ~{3{dma_we_a}};
-      read_select[1] <= read_select[0];
-      read_select[2] <= read_select[1];
-      read_last <= {read_last[2:0], drain_issue & (drain_count == LAST_WORD)};
+      read_select_a[0] <= dma_en_a & ~{3{dma_we_a}};
+      read_select_a[1] <= read_select_a[0];
+      read_select_a[2] <= read_select_a[1];
+      read_select_a[3] <= read_select_a[2];
+      read_select_b[0] <= dma_en_b & ~{3{dma_we_b}};
+      read_select_b[1] <= read_select_b[0];
+      read_select_b[2] <= read_select_b[1];
+      read_select_b[3] <= read_select_b[2];
+      read_last <= {read_last[3:0], drain_issue & (drain_count == LAST_WORD)};
     end
   end
 
-  assign r_rdata = drain_bank ? r_rdata_b : r_rdata_a;
-  assign c0_rdata = drain_bank ? c0_rdata_b : c0_rdata_a;
-  assign c1_rdata = drain_bank ? c1_rdata_b : c1_rdata_a;
-  assign landing_data = {64{read_select[2][0]}} & r_rdata
-                        | {64{read_select[2][1]}} & c0_rdata
-                        | {64{read_select[2][2]}} & c1_rdata;
+  // each bank's read data is selected and registered beside its own column, because the two
+  // columns stand too far apart for the read-data registers to reach the drain buffer in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_data_a <= '0;
+      drain_data_b <= '0;
+    end else begin
+      drain_data_a <= {64{read_select_a[2][0]}} & r_rdata_a
+                      | {64{read_select_a[2][1]}} & c0_rdata_a
+                      | {64{read_select_a[2][2]}} & c1_rdata_a;
+      drain_data_b <= {64{read_select_b[2][0]}} & r_rdata_b
+                      | {64{read_select_b[2][1]}} & c0_rdata_b
+                      | {64{read_select_b[2][2]}} & c1_rdata_b;
+    end
+  end
+
+  assign landing_data = drain_bank ? drain_data_b : drain_data_a;
 
   // drain buffer
-  assign push = |read_select[2];
+  assign push = (|read_select_a[3]) | (|read_select_b[3]);
   assign fifo_empty = fifo_count == 3'd0;
   assign advance = ~st_valid | st_ready;
   assign pop = advance & ~fifo_empty;
@@ -229,7 +261,7 @@ module sce_dma (
     end else begin
       if (push) begin
         fifo_data[write_pointer] <= landing_data;
-        fifo_last[write_pointer] <= read_last[3];
+        fifo_last[write_pointer] <= read_last[4];
         write_pointer <= write_pointer == FIFO_LAST_ENTRY ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin

@@ -93,3 +93,7 @@ max = 4399
 [[goal]]
 figure = "bench_stall_run_cycles"
 max = 49999
+
+[[goal]]
+figure = "die_area_um2"
+max = 2418030

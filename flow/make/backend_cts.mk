@@ -17,7 +17,7 @@ $(B)/scan.odb: $(STAMPS)/scan
 	/usr/bin/time -f '%e s' -o $(LOGS)/scan.time $(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log > /dev/null
 
 $(STAMPS)/cts: $(B)/scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_report.tcl constraints/*.sdc $(B)/scan.odb,$(PLATFORM_DIR) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/cts.tcl flow/clock_report.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/scan.odb,$(PLATFORM_DIR) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/cts.odb: $(STAMPS)/cts
 	/usr/bin/time -f '%e s' -o $(LOGS)/cts.time $(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
