@@ -145,3 +145,57 @@ Second round
      - The orders are specified: beam-major input, block order output, and
        R, C0, C1 in ascending address on the memory channels.
      - every bench run compares in the stated order
+
+Change after freeze
+===================
+
+The DMA's column stages (see the specification's RTL freeze section) were
+reviewed against the specification and the change alone. Each case was
+worked by hand cycle by cycle and then simulated with a model of the pin
+registers, macros and read-data registers written from the specification,
+which caught five deliberately broken copies of the RTL (among them a drain
+buffer of depth 6, whose drain took 1,791 cycles for 1,536 words). No fault
+was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 36 20
+
+   * - id
+     - case
+     - result
+     - covered by
+   * - C1
+     - A fill of bank A followed at once by a fill of bank B
+     - every word reaches its macro, address and data at the same edge as
+       its enables; bank A's write-data register keeps its last word while
+       bank B fills
+     - bench runs ``workload`` and ``backpressure``
+   * - C2
+     - A drain at ``st_ready`` high
+     - issue to push 5 edges, issue to ``st_`` 7 cycles, 6 of 7 entries
+       reserved at each issue, 1,536 words in 1,536 cycles, ``st_last`` on
+       word 1,535 only
+     - bench run ``drains``
+   * - C3
+     - ``st_ready`` low for 1 to 10 cycles at words 0 to 9, 510 to 513,
+       1,023, 1,024 and 1,530 to 1,535, and at random
+     - buffer and reservation peak at 7 of 7, no push finds the buffer
+       full, nothing lost or repeated
+     - bench runs ``backpressure``
+   * - C4
+     - A drain of bank A ending while bank B's drain is pending
+     - bank A's last push two cycles before ``drain_bank`` changes, no push
+       from the column not being drained
+     - bench run ``drains``
+   * - C5
+     - A fill of one bank during the other's drain, and a compute reset at
+       13 points of a drain
+     - writes and drained words correct; from the cycle after the reset
+       every new register, ``st_valid``, ``st_last`` and the macro enables are
+       low, and a full drain after release is correct
+     - bench run ``reset_compute``
+
+Not reviewed: the wire timing of the paths that still cross the middle
+channel (each a register with at most a 2 to 1 multiplexer ahead of the next
+register, with a full cycle), which the routed timing covers.

@@ -22,19 +22,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
 
 # extracted parasitics
-# The kit's extraction rules are nominal and leave the cut resistances out. The cuts get the kit's resistances, and
-# each corner's SPEF the capacitance spread of 12% that sign-off applies, up at slow and down at fast
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-proc extract_corners {name} {
+# extraction rewrites the wires it reads, which the detailed router then refuses (DRT-1010), so it runs in a session
+# of its own on the database as written
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc extract_corners {database name} {
   set build $::env(BUILD_DIR)
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $build/${name}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $build/${name}_fast.spef
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $build/$name
+  file mkdir $build/logs
+  exec openroad -no_init -no_splash -exit $::extract_script > $build/logs/$name.log 2>@1
   read_spef -corner slow $build/${name}_slow.spef
   read_spef -corner fast $build/${name}_fast.spef
 }
@@ -57,7 +53,7 @@ proc timing_figures {} {
   return $figures
 }
 
-extract_corners eco_before
+extract_corners $build/route.odb eco_before
 set before [timing_figures]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
@@ -113,9 +109,10 @@ proc clear_changed_wires {cells_before pins_before} {
 
 set cells_before [cell_state]
 set pins_before [net_pins]
-global_route -start_incremental
-# nets that the repair changes are estimated from their incremental global routes, the rest keep the extraction
-est::set_parasitics_src global_routing
+# Nets that the repair changes are estimated from their placement, and the rest keep the extraction. Global routes
+# read back from a routed database miss some pins, which stops the resizer's estimates from them (RSZ-0074) and the
+# incremental router (GRT-0703), so the changed nets are routed globally only after the repair
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 unset_case_analysis [get_ports scan_en]
@@ -148,7 +145,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 set rerouted [clear_changed_wires $cells_before $pins_before]
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
 
 # antennas and detailed routing
 # a diode joins a net that may keep its wires, so those nets are cleared too
@@ -174,7 +171,7 @@ set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 write_db $build/eco.odb
 
 # figures after the new routes are extracted
-extract_corners eco_after
+extract_corners $build/eco.odb eco_after
 set after [timing_figures]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 file delete {*}[glob -nocomplain $build/eco_*.spef]
