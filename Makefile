@@ -103,4 +103,4 @@ picture: $(B)/eco.odb
 clean:
 	rm -rf $(B)
 
--include flow/make/backend_cts.mk flow/make/backend_route.mk flow/make/views.mk flow/make/checks.mk
+-include flow/make/backend_cts.mk flow/make/backend_route.mk flow/make/views.mk flow/make/checks.mk flow/make/view_checks.mk

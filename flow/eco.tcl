@@ -16,10 +16,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_routing_layers -signal Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
 
 # extracted parasitics
 # extraction rewrites the wires it reads, which the detailed router then refuses (DRT-1010), so it runs in a session
@@ -58,60 +54,14 @@ set before [timing_figures]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
 # repair
-# Slew and capacitance are repaired with a margin below the Liberty limits, since the rerouted nets change a little.
-# Hold repair sees scan_en and scan_mode free, so that the shift paths along the chains are repaired too
-proc cell_state {} {
-  set state {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $state
+# Slew and capacitance are repaired with a margin below the Liberty limits, since the new routes differ a little.
+# Hold repair sees scan_en and scan_mode free, so that the shift paths along the chains are repaired too. Nets that
+# the repair changes are estimated from their placement and the rest keep the extraction, since the global routes
+# read back from a routed database miss some pins, which stops the resizer's estimates from them (RSZ-0074)
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-proc net_pins {} {
-  set pins {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set names [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
-# the resizer rewires routed nets as it buffers them, so every net whose pins changed, and every net of a cell that
-# was resized or moved, loses its wires and is routed again
-proc clear_changed_wires {cells_before pins_before} {
-  set block [ord::get_db_block]
-  set nets {}
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      dict set nets $name 1
-    }
-  }
-  dict for {name state} [cell_state] {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict keys $nets]
-}
-
-set cells_before [cell_state]
-set pins_before [net_pins]
-# Nets that the repair changes are estimated from their placement, and the rest keep the extraction. Global routes
-# read back from a routed database miss some pins, which stops the resizer's estimates from them (RSZ-0074) and the
-# incremental router (GRT-0703), so the changed nets are routed globally only after the repair
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
@@ -124,17 +74,31 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.05 -verbose
 
+# dead buffers
+# placement repair can leave a buffer whose net lost all its loads to later buffering, which serves nothing
+set dead 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set net [$output getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr dead
+  }
+}
+
 # legalization
-# only new and resized cells move, so that the rest of the routing stands
-set changed {}
-dict for {name state} [cell_state] {
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [lindex $state 0]} {
-    set inst [$block findInst $name]
+# only new and resized cells move
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   } else {
-    dict set changed $name 1
+    incr changed
   }
 }
 detailed_placement
@@ -144,26 +108,33 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-set rerouted [clear_changed_wires $cells_before $pins_before]
-global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
 
-# antennas and detailed routing
-# a diode joins a net that may keep its wires, so those nets are cleared too
-set cells_before [cell_state]
-set pins_before [net_pins]
-repair_antennas -ratio_margin 50
+# routing
+# Rerouting only the changed nets stopped the detailed router on pins of untouched nets that a new neighbour left
+# without an access point (DRT-1231), and again after those nets were cleared, so every signal net is routed anew
+# from fresh global routes with the settings of the routing stage
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/eco_congestion.rpt
+
+repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 global_connect
-lappend rerouted {*}[clear_changed_wires $cells_before $pins_before]
+source [file join [file dirname [info script]] vias.tcl]
 set route_args [list -save_guide_updates -verbose 1]
 detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  set cells_before [cell_state]
-  set pins_before [net_pins]
   repair_antennas -ratio_margin 50
   check_placement -verbose
   global_connect
-  lappend rerouted {*}[clear_changed_wires $cells_before $pins_before]
   detailed_route {*}$route_args -output_drc $reports/eco_drc_$round.rpt
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
@@ -184,8 +155,8 @@ foreach name {"setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS slow (ns)" "
   puts $report [format "%-34s %12s %12s" $name $old $new]
 }
 puts $report ""
-puts $report [format "%-34s %d" "cells new or resized" [dict size $changed]]
-puts $report [format "%-34s %d" "nets routed again" [llength [lsort -unique $rerouted]]]
+puts $report [format "%-34s %d" "cells new or resized" $changed]
+puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
 puts $report [format "%-34s %d" "stage (s)" [expr {[clock seconds] - $started}]]

@@ -149,6 +149,21 @@ set halo_x [expr {20 * $site_width}]
 set halo_y [expr {2 * $row_height}]
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# channel mouths
+# Every bus between a bank and the middle channel crosses the band where the channel meets it, on Metal3 and Metal5
+# only. Run 009's global routing overflowed there, in the last 30 um of the band before the channel, so the placer
+# keeps cells out of a 48 um strip on each side by a soft blockage, which repair and legalization may still use
+set mouth [expr {100 * $site_width}]
+set band_low [expr {$c1_y + $macro_height}]
+set band_high $c0_y
+set channel_west [expr {[dict get $column_x a] + $macro_width}]
+set channel_east [dict get $column_x b]
+foreach {x_low x_high} [list [expr {$channel_west - $mouth}] $channel_west $channel_east [expr {$channel_east + $mouth}]] {
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $band_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $band_high]]
+  $blockage setSoft
+}
+
 # pin registers
 # the registers and gates on a macro's signal pins go into the rows along its pin edge, each as near its pin as the
 # rows allow, and stay there through global placement. The read data arrives late in the cycle and the pins accept

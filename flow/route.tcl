@@ -21,11 +21,12 @@ set_routing_layers -signal Metal2-TopMetal1
 
 # a crowded Metal2 slows the detailed router most, so global routing leaves it the largest reserve. Metal3 and Metal5
 # keep less, since the buses from the macros' pin rows converge on the channel between the banks and Metal5 is the only
-# horizontal layer over the macros. With 0.5 on Metal3 and 0.15 above, the mouths of the channel overflowed
+# horizontal layer over the macros. With 0.5 on Metal3 and 0.15 above, the mouths of the channel overflowed, and with
+# 0.05 on Metal5 19 of run 009's 25 overflows were on Metal5 there
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 
 # global routing
 global_route -congestion_iterations 50 -verbose \
@@ -63,6 +64,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 repair_antennas -iterations 5 -ratio_margin 50
 check_placement -verbose
 global_connect
+
+source [file join [file dirname [info script]] vias.tcl]
 
 # detailed routing
 set route_args [list -save_guide_updates -verbose 1]

@@ -1,20 +1,19 @@
-set build $::env(BUILD_DIR)
-set views $build/views
+set views $::env(VIEWS_DIR)
 set top $::env(TOP)
 set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
 file mkdir $views
 
-read_db $build/final.odb
+read_db $::env(VIEW_DB)
 
-# abstract, netlist, constraints and layout
+# abstract, netlists and layout
+# fill cells hold no devices, so both netlists leave them out
 if {$corner eq ""} {
+  set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$top.v
-  foreach sdc [glob constraints/*.sdc] {
-    file copy -force $sdc $views
-  }
-  file copy -force $build/final.gds $views/$top.gds
+  write_verilog -remove_cells $fill_cells $views/$top.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $views/${top}_pg.v
+  file copy -force $::env(VIEW_GDS) $views/$top.gds
   exit
 }
 
@@ -23,31 +22,40 @@ if {$corner eq ""} {
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
+set name ${top}_$::env(VIEW_CORNER_NAME)
 
 # parasitics
-# the kit's rules are nominal only, so the slow and fast views take sign-off's spread of 12% in capacitance
+# the kit's rules are nominal only, so the slow and fast views take sign-off's spread of 12% in capacitance, written
+# into every value with the unit left at 1 PF
 set capacitance_scale [dict get {slow 1.12 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $views/${top}_$::env(VIEW_CORNER_NAME).spef
+set spef $views/$name.spef
 write_spef $spef.nominal
-set input [open $spef.nominal]
-set parasitics [read $input]
-close $input
+exec python3 flow/scale_spef.py $spef.nominal $spef $capacitance_scale >@ stdout
 file delete $spef.nominal
-if {![regsub {\*C_UNIT 1 PF} $parasitics "*C_UNIT $capacitance_scale PF" parasitics]} {
-  error "the extracted SPEF has no capacitance unit of 1 pF to scale"
-}
-set output [open $spef w]
-puts -nonewline $output $parasitics
-close $output
 read_spef $spef
 
 # constraints
-# write_timing_model would count the clock ports' driving cell into every arc, so the ports are read undriven
+# write_timing_model would count the clock ports' driving cell into every arc, and it adds the load axis of its output
+# tables to arrivals that already carry the constraints' port load, so the ports are read undriven and unloaded
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 # timing model
-write_timing_model -library_name ${top}_$::env(VIEW_CORNER_NAME) -cell_name $top $views/${top}_$::env(VIEW_CORNER_NAME).lib
+# write_timing_model indexes each output table by the driver's whole load, while a reader indexes it by the load
+# outside the block, so the tables are shifted by the capacitance of the block's own wire to each output pin
+set model $views/$name.lib
+write_timing_model -library_name $name -cell_name $top $model.raw
+set wires [open $model.wires w]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [get_nets [[$bterm getNet] getName]]
+  puts $wires "[$bterm getName] [sta::capacitance_sta_ui [$net wire_capacitance [sta::cmd_scene] max]]"
+}
+close $wires
+exec python3 flow/shift_model.py $model.raw $model.wires $model \
+  --title "written by flow/views.tcl (make views) with write_timing_model, mode func, $::env(VIEW_CORNER_NAME)" >@ stdout
+file delete $model.raw $model.wires

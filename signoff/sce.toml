@@ -44,3 +44,11 @@ scheme = "qualified"
 from = ["u_ring.snapshot_strip", "u_ring.snapshot_errors", "u_ring.snapshot_dy", "u_ring.snapshot_dx", "u_ring.snapshot_block"]
 to = ["u_ring.captured_strip", "u_ring.captured_errors", "u_ring.captured_dy", "u_ring.captured_dx", "u_ring.captured_block"]
 reason = "status snapshot held in clk while a request is open, captured in ring_clk when the synchronized request differs from the acknowledge"
+
+[[rebuilt]]
+committed = "views/sce_slow_1p08V_125C.lib"
+built = "build/sce/views/sce_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/sce_fast_1p32V_m40C.lib"
+built = "build/sce/views/sce_fast_1p32V_m40C.lib"

@@ -12,6 +12,8 @@ ROUTE_THREADS ?= 8
 FINISH_THREADS ?= 4
 VIEW_THREADS ?= 4
 SIGNOFF_THREADS ?= 6
+# --record for a release run, which renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # the project's own checks, each a make target run after sign-off
 OWN_CHECKS ?=
@@ -29,7 +31,7 @@ gds: $(B)/final.gds
 power-sources: $(POWER_SOURCES)
 
 $(STAMPS)/route: $(B)/cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/cts.odb,$(TECH_LEF) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/route.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/cts.odb,$(TECH_LEF) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(B)/reports
@@ -37,7 +39,7 @@ $(B)/route.odb: $(STAMPS)/route
 
 # the ECO round repairs the routed database on its own extracted parasitics at both corners
 $(STAMPS)/eco: $(B)/route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/eco.tcl flow/extract.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(B)/reports
@@ -60,6 +62,6 @@ $(POWER_SOURCES): $(STAMPS)/power_sources
 # every check is run, and the target fails if sign-off or any of the project's own checks fails
 signoff: $(B)/final.gds $(POWER_SOURCES) views
 	status=0; \
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) --out build/signoff || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

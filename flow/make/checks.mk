@@ -1,5 +1,5 @@
 # the project's own checks, beside sign-off's
-OWN_CHECKS := check-scan check-reset-x check-floorplan check-path-groups
+OWN_CHECKS := check-scan check-reset-x check-floorplan check-path-groups check-views
 
 CHECK_BUILD := $(or $(B),build/sce)
 SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_BUILD)/views/sce.v) $(CHECK_BUILD)/scan.v)
