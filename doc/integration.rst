@@ -9,25 +9,98 @@ the supply connections for the chip's LVS), Liberty timing models at the slow
 standalone constraints (SDC) for each mode and corner, with the specification
 and the reference model.
 
-Clocks and resets
-=================
 
-``clk`` runs at 120 MHz and ``ring_clk`` at 20 MHz, asynchronous to each
-other. Both clocks enter at the south (``clk``) and west (``ring_clk``) edges
-and are buffered inside the block. Port budgets count from the mean clock
-arrival at the block's registers, so the top level balances its own tree to
-the block's insertion delay given in the Liberty models.
+Placement and power
+===================
 
-Each reset is synchronized inside the block for assertion and release. The
-clock of a domain must run while its reset is low, for at least four cycles.
-``rst_n`` must stay low for at least three ``ring_clk`` cycles, so that the
-ring sets STATUS.CRST.
+The block is 1,962.24 by 1,226.40 um and is placed unrotated, with its long
+edges north and south, so that each interface faces its neighbour. Its pins
+lie at fixed positions (see the specification's Pins section), on Metal2
+along the north and south edges and on Metal3 along the west and east edges.
 
-After a compute reset the software must clear the compound and history that
-the fabric holds for the strips in flight, return the subframe source to the
-first sample of a strip and the load to the first word of a fill, and then
-clear STATUS.CRST. After a ring reset the software clears STATUS.CRST and sets
-CTRL.ENABLE again.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - position
+   * - north
+     - ``ld_``, ``st_``
+     - over the middle of the block, the load bus west of the store bus
+   * - west
+     - ``sf_``, ``ring_``, ``ring_clk``, ``ring_rst_n``
+     - around y = 618 um
+   * - east
+     - ``sc_``
+     - around y = 612 um
+   * - south
+     - ``clk``, ``rst_n``, ``scan_``
+     - ``clk`` at x = 981.12 um, the rest beside it
+
+Signal routing inside the block uses Metal2 to TopMetal1, and Metal1 carries
+only the rails and cell pins. TopMetal2 is left to the chip's power grid. The
+block's supply pins are TopMetal1 stripes (VDD and VSS, 2.2 um wide at a
+75.6 um pitch), which the chip's TopMetal2 straps cross and join by vias
+where they meet. The IR analysis assumed straps running east to west with
+VDD and VSS alternating, each rail every 150 um, so that every stripe is
+joined about once per 150 um of its length, and fed the grid at those
+crossings only. The block's own static drop is given in the README's targets
+table (sign-off run of the release). The limit of 3% applies to the sum of
+the chip's drop to the feed points and the block's own, so the chip's grid
+must keep its own drop at the crossings below 3% less the block's figure on
+each rail.
+
+Metal fill and density are left to the chip. The block carries no metal fill,
+and its layer densities were not checked.
+
+Clocking
+========
+
+``clk`` (120 MHz) enters at the south edge on the middle channel's centre
+line and runs straight up to the clock root in the central band. The eight
+SRAM macros take their clock from the root through a branch of their own,
+about 2.2 ns ahead of the mean register arrival at the slow corner and
+0.9 ns at the fast corner, which covers the macros' input hold. ``ring_clk``
+(20 MHz) is asynchronous to ``clk``, and every crossing passes a
+synchronizer or a handshake inside the block, so the chip needs no relation
+between the two. The clock insertion delay at each corner is the one that
+the Liberty models carry, and the chip balances its own tree to it.
+
+Port budgets
+============
+
+The chip must deliver each input, and take each output, within the share
+of the period below, counted from the clock edge at the block's port
+registers (the clock arrival that the models and the views' constraints
+carry). Inputs are assumed driven by sg13g2_buf_4, and outputs carry 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside the block (func)
+     - shift
+   * - ``sf_``
+     - ``clk``
+     - 45% (3.75 ns)
+     - 50% of 40 ns
+   * - ``ld_``, ``st_``
+     - ``clk``
+     - 50% (4.17 ns)
+     - 50% of 40 ns
+   * - ``sc_``
+     - ``clk``
+     - 65% (5.42 ns)
+     - 50% of 40 ns
+   * - ``ring_in_``, ``ring_out_``
+     - ``ring_clk``
+     - 40% (20 ns)
+     - 50% of 40 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 7), ``ring_clk`` (chain 8)
+     - 50%
+     - 50% of 40 ns
 
 Neighbours
 ==========
@@ -43,31 +116,31 @@ Neighbours
 * The fabric and the subframe source may pause at any time with valid low.
   A strip starts only when its samples and its fill are both complete.
 
-Physical
-========
+Resets
+======
 
-.. list-table::
-   :header-rows: 1
+Each reset is synchronized inside the block for assertion and release. The
+clock of a domain must run while its reset is low, for at least four cycles.
+``rst_n`` must stay low for at least three ``ring_clk`` cycles, so that the
+ring sets STATUS.CRST.
 
-   * - edge
-     - pins
-   * - north
-     - ``ld_``, ``st_``
-   * - west
-     - ``sf_``, ``ring_``, ``ring_clk``, ``ring_rst_n``
-   * - east
-     - ``sc_``
-   * - south
-     - ``clk``, ``rst_n``, ``scan_``
+After a compute reset the software must clear the compound and history that
+the fabric holds for the strips in flight, return the subframe source to the
+first sample of a strip and the load to the first word of a fill, and then
+clear STATUS.CRST. After a ring reset the software clears STATUS.CRST and sets
+CTRL.ENABLE again.
 
-Signal routing inside the block uses Metal2 to TopMetal1, and Metal1 carries
-only the rails and cell pins. TopMetal2 is left to the chip's power grid. The block's supply pins are TopMetal1 stripes (VDD and
-VSS), which the chip's TopMetal2 straps cross and join by vias where they
-meet. The chip's straps run east to west with VDD and VSS alternating, each
-rail every 150 um, so that every stripe is joined about once per 150 um of its
-length. The static IR analysis of the block feeds the grid at those crossings
-only, not along the whole length of each stripe. The block is allowed 3% of
-static drop on each rail.
+Scan
+====
+
+Every flip-flop is scanned except the synchronizer stages. There are nine
+chains, ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 7 on ``clk``, about
+690 flip-flops each, and chain 8 on ``ring_clk``, 71 flip-flops. In shift
+mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 25 MHz,
+and the scan ports have 50% of the shift period outside the block. In
+functional mode both are held low. The clock gates take ``scan_en`` as their
+test enable, the macro enables are held low while ``scan_en`` is high, and
+``scan_mode`` bypasses the reset synchronizers from the reset pins.
 
 Parasitics and constraints
 ==========================
@@ -112,3 +185,13 @@ block's own wire to the pin (at most 19 fF, ``ring_out_data[4]``). A
 clock-to-output may then differ by 10 ps, which covers the driver's delay
 under a resistive wire and the linear interpolation between the table's load
 points (at most 5.4 ps at slow, run 006).
+
+Views resting on estimates
+==========================
+
+The SRAM macros' timing comes from the kit's Liberty views at each corner,
+and their layout from the kit's abstract and GDS, so every figure of the
+block's timing rests on the kit's SRAM models as given. The parasitics rest
+on the kit's nominal extraction rules with a spread of 12% in capacitance,
+not on corner-specific rules. The power figure is computed at the typical
+corner from the bench's workload and is an estimate.
