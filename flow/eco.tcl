@@ -119,6 +119,13 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# the diodes were placed for the old routes, and the new ones get their own
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    odb::dbInst_destroy $inst
+  }
+}
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15

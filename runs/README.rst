@@ -73,3 +73,30 @@ area is the standard-cell area.
      - 0
      - 0 (router), 1 (deck, M2.b)
      - 709,110
+   * - :doc:`007-layer-rc`
+     - 008c9f2
+     - layer RC measured on run 006's extraction
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`008-m2b-marker`
+     - 09c56f7
+     - cause of run 006's M2.b marker, trial reroute of one net
+     -
+     -
+     -
+     -
+     - 0 (deck, 20 um window)
+     -
+   * - :doc:`009-column-stages`
+     - c86daf7
+     - global routing, stopped
+     - +0.011 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 25
+     - not run
+     - 686,661 (placement)

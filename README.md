@@ -72,13 +72,20 @@ The test command, which CI runs:
 |---|---|
 | `make test` | model tests, and sign-off's lock, design, bench, mutants and coverage |
 | `make place` | synthesis, floorplan, power grid and placement in `build/sce/` |
-| `make finish` | scan, clock tree, routing, fill and GDS |
-| `make views` | LEF, netlist, SPEF and Liberty at both corners, SDC and GDS in `build/sce/views/` |
-| `make signoff` | the whole flow to GDS, the full sign-off run and the own checks |
+| `make finish` | scan, clock tree, routing, the ECO round on extracted parasitics, fill and GDS |
+| `make views` | GDS, LEF, netlists, and SPEF, Liberty and standalone SDC at both corners in `build/sce/views/` |
+| `make signoff` | the whole flow to the views, the full sign-off run and the own checks |
+| `make update-models` | copies the built Liberty models to `views/`, where sign-off compares them with each build |
+
+The thread count is pinned for repeatable runs: the release was built with
+`make signoff THREADS=6 ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4
+SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`.
 
 `checks/` holds the checks that sign-off does not make: a scan shift through
 every chain, a four-state reset simulation, the floorplan and scan targets,
-and routed slack by path group.
+routed slack by path group with the arrival at every stall endpoint, and the
+hand-off views (standalone SDC, Liberty models against the block's own
+timing, LEF abstract).
 
 ## Contents
 
@@ -92,5 +99,6 @@ and routed slack by path group.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `checks/` | the project's own checks beside sign-off |
 | `signoff/` | sign-off configuration and open items |
+| `views/` | the Liberty models at both corners, as built by `make views` |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run records, the run table and the layout picture |
