@@ -100,3 +100,12 @@ area is the standard-cell area.
      - 25
      - not run
      - 686,661 (placement)
+   * - :doc:`010-release`
+     - 09c56f7, 7389bc4
+     - routed, ECO, GDS, views, full sign-off (release)
+     - -0.979
+     - see record
+     - +0.0075
+     - 0
+     - 0 (router), 0 (deck)
+     - 742,970

@@ -13,47 +13,45 @@ works on the other bank.
 
 ![routed block](runs/layout.png)
 
-The picture shows the routed block's placement density: the two macro
+The picture (run 010) shows the routed block's placement density: the two macro
 columns (bank A west, bank B east, R and C0 above the central band, C1 and S
 below it) and the logic in the band and the middle channel. It is drawn by
 `make picture`.
 
 ## Targets and results
 
-Figures are from run 006 (layout from commit 81c6730, sign-off with
-`signoff run signoff/sce.toml --record`), unless another run is named.
+Figures are from run 010, the release run (`make signoff` from a fresh clone
+of commit 09c56f7, with the ECO change of 7389bc4), unless another run is
+named. See `runs/010-release.rst`.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | -1.266 ns, 71 of 11,783 endpoints | open |
-| hold, every corner and mode | slack >= 0 | -0.061 ns slow, -0.060 ns fast, scan links | open |
-| routed setup slack, `stall` group | >= 0 at slow | -0.841 ns (`checks/path_groups`) | open |
-| routed setup slack, `broadcast` group | >= 0 at slow | +4.716 ns | met |
+| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | -0.979 ns, 24 of 12,329 endpoints | open |
+| hold, every corner and mode | slack >= 0 | +0.0075 ns | met |
+| routed setup slack, `stall` group | >= 0 at slow | -0.640 ns (`checks/path_groups`) | open |
+| routed setup slack, `broadcast` group | >= 0 at slow | +4.611 ns | met |
 | strip period (`bench_strip_cycles`) | under 4,400 cycles, design target 4,350 | 4,321 | met |
-| stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,943, bit-exact | met |
-| cells | 31,000 planned, 62,000 ceiling | 30,695 at sign-off, 32,172 after synthesis | met |
-| utilization at start | 54% outside the macros | 54.0% | met |
-| outline | 1.6:1, long edges north and south | 1,962.24 x 1,232.28 um (2,418,029 um2) | met |
-| static IR drop | 3% per rail | 0.25% VDD, 0.20% VSS | met |
-| slew and capacitance | Liberty limits | 176 pins over on slew, 100 on capacitance, slow corner | open |
-| port-register skew | 0.5 ns | 0.525 ns at slow | open |
-| DRC | no marker | 1 marker (M2.b) | open |
+| stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,512, bit-exact | met |
+| cells | 31,000 planned, 62,000 ceiling | 32,651 after synthesis | met |
+| outline | 1.6:1, long edges north and south | 1,962.24 x 1,226.40 um (2,406,491 um2), frozen | met |
+| static IR drop | 3% per rail | 0.26% VDD, 0.18% VSS | met |
+| slew and capacitance | Liberty limits | 27 pins over on slew, 16 on capacitance, slow corner | open |
+| port-register skew | 0.5 ns | 0.589 ns at slow | open |
+| DRC | no marker | 0 markers | met |
 | LVS | clean | clean | met |
-| power (typical corner, workload) | | 60.7 mW | |
+| power (typical corner, workload) | | 63.16 mW (estimate) | |
 
 ## Status
 
-The block is **not signed off**. The last full sign-off (run 006) gives
-SIGNOFF FAIL on electrical, slack, clocks and one DRC marker, each listed
-with its figure in `signoff/pending`, and on a crossing entry that has since
-been removed (crossings then passed on the same layout). Every functional check passes: the bench on RTL and on
-both netlists, coverage, mutants, equivalence, crossings, LVS, routing and
-IR drop. The misses come from long nets across the macro columns, whose
-placement buffers were sized on estimates that routing does not bear out.
-The next step is an ECO round on the routed database with extracted
-parasitics.
-
-The RTL is frozen at commit 76478b1 (see the specification).
+The block is **not signed off**. Release 1.0 is the commit that carries this README
+(tagged `v1.0` where tags land), with the layout of run 010. Its sign-off
+gives SIGNOFF FAIL: setup at slow, slew and capacitance of a few long nets,
+port skew, and the Liberty-model comparison (`rebuilt`, whose committed
+models were replaced after the run), each listed in `signoff/pending` with
+its figure and cause. The routed database met setup on its own extraction
+(+0.111 ns) before the ECO round, and the ECO's full reroute lost it again.
+Every functional check passes: bench on RTL and both netlists, coverage,
+mutants, equivalence, crossings, LVS, DRC, routing, antennas and IR drop.
 
 ## Tools
 
