@@ -172,15 +172,26 @@ and 1.6 ns at the fast corner (run 003), and the port budgets count from the
 mean arrival at the port registers. The LEF abstract carries no antenna
 values, so the top level protects the block's inputs with diodes of its own.
 
+A model's setup and hold are single values, while the edge that reaches an
+input moves them: the ``ld_data`` inputs reach their port registers through
+long wires, and from an ideal edge to that of the port budgets' driver
+``sg13g2_buf_4`` their hold fell by up to 93 ps at the slow corner (run 010).
+Each corner's model is therefore written twice, with the data inputs undriven
+and driven by ``sg13g2_buf_4``, and keeps at each input the larger setup and
+the larger hold of the two. It holds for any driver whose edge at the pin
+lies between the two, that is, for a driver at least as strong as the port
+budgets'; a weaker driver needs its own margin in setup.
+
 Each model is held to the block's own timing at its corner, with the
-constraints' driving cell and loads and without derates and clock
-uncertainty, which the top level applies. Setup and hold may differ by 60 ps,
-because the model takes an ideal edge at each input, while the block's input
-is driven by ``sg13g2_buf_4``, whose edge at the pin takes up to 53 ps at
-the slow corner (``ring_rst_n``) and delays the first cell by less than its
-own duration. Without the driving cell the two agree within 0.01 ps (run
-006, slow). The clock-to-output tables of ``write_timing_model`` are indexed
-by the driver's whole load, so the flow shifts each by the capacitance of the
+constraints' loads and without derates and clock uncertainty, which the top
+level applies, timed twice as the model is written and bounded the same way.
+Setup and hold may differ by 5 ps: both sides come from the same timer,
+netlist, parasitics and constraints, the model's values are rounded to
+10 fs, and 5 ps is a tenth of the constraints' hold uncertainty of 0.05 ns,
+small against any margin that a top level keeps.
+
+The clock-to-output tables of ``write_timing_model`` are indexed by the
+driver's whole load, so the flow shifts each by the capacitance of the
 block's own wire to the pin (at most 19 fF, ``ring_out_data[4]``). A
 clock-to-output may then differ by 10 ps, which covers the driver's delay
 under a resistive wire and the linear interpolation between the table's load

@@ -16,6 +16,21 @@ proc clock_arrival {pin corner} {
   return $found
 }
 
+# the clock pins of the registers on the paths of the clk interfaces' ports, which the port budgets count from
+proc port_registers {} {
+  set inputs [get_ports -quiet {sf_* ld_* st_ready sc_ready}]
+  set outputs [get_ports -quiet {sf_ready ld_ready st_data* st_valid st_last sc_data* sc_valid sc_last}]
+  set pins {}
+  foreach cell [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
+                  [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {[llength $pin] == 1} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
 proc arrival_summary {values} {
   set count [llength $values]
   return [list $count [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / $count}] [tcl::mathfunc::max {*}$values]]

@@ -320,20 +320,6 @@ estimate_parasitics -placement
 # Port budgets count from the mean arrival at the registers, so a port register far from that mean gains or loses the
 # difference. Registers on the clk ports that arrive early are given buffers of their own ahead of the clock pin until
 # all lie within 0.2 ns of the latest, measured at the slow corner, where the spread is largest
-proc port_registers {} {
-  set inputs [get_ports -quiet {sf_* ld_* st_ready sc_ready}]
-  set outputs [get_ports -quiet {sf_ready ld_ready st_data* st_valid st_last sc_data* sc_valid sc_last}]
-  set pins {}
-  foreach cell [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
-                  [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
-    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
-    if {[llength $pin] == 1} {
-      dict set pins [get_full_name $pin] $pin
-    }
-  }
-  return [dict values $pins]
-}
-
 sta::worst_slack_cmd max
 set port_pins [port_registers]
 set arrivals [lmap pin $port_pins { lindex [clock_arrival $pin slow] 1 }]

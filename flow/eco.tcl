@@ -53,15 +53,159 @@ extract_corners $build/route.odb eco_before
 set before [timing_figures]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
 
-# repair
+# legalization and routing of a round
+# Only new and resized cells move, each with a site of padding on both sides, so that no pin of an untouched
+# neighbour loses its access points to a new cell abutting it (DRT-1231 stopped the router on such pins). The
+# clock tree's buffers stand FIRM or FIXED, so a resized one is freed for the legalization and fixed again after it.
+# The global router, started incrementally ahead of the round's changes, counts the wires of the routed database as
+# used and marks every net of a new, resized, moved or removed cell; at its end it removes those nets' wires and
+# routes them again, globally, while all other wires stay as they were. A net on a changed cell whose wire it left
+# is cleared after it and routed in detail on its saved global route
+proc snapshot {} {
+  set masters {}
+  set locations {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return [list $masters $locations]
+}
+
+proc legalize_and_route {snapshot round} {
+  global reports route_args
+  set block [ord::get_db_block]
+  lassign $snapshot masters locations
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  set held {}
+  foreach inst $changed {
+    if {[$inst getPlacementStatus] ni {PLACED UNPLACED NONE}} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set cells [lmap inst $changed { get_cells [$inst getName] }]
+  if {[llength $cells]} {
+    set_placement_padding -instances $cells -left 1 -right 1
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+  # the padding ends with the legalization, so that later antenna diodes may stand beside the new cells
+  if {[llength $cells]} {
+    set_placement_padding -instances $cells -left 0 -right 0
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  set left_wired 0
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr left_wired
+    }
+  }
+  global_connect
+  detailed_route {*}$route_args -output_drc $reports/eco_drc_$round.rpt
+  return [list [llength $changed] [dict size $touched] $left_wired]
+}
+
+# global routes
+# the routing stage's reserves, with which its global routes were made
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
+source [file join [file dirname [info script]] vias.tcl]
+set route_args [list -save_guide_updates -verbose 1]
+
+# round 1: port register clocks
+# Routing can make a clock net far longer than the tree's estimate: the global route of a branch in the central band
+# that feeds six leaves in the north strip went round bank A's macros through the channel, 1.9 mm and 0.43 pF, and
+# the st_data registers on them arrived 0.43 ns after the port registers' mean on the routed database's extraction
+# (sign-off read 0.59 against its bar of 0.5, run 010). The leaf buffer of each port register that arrives more than
+# 0.25 ns after the mean at slow, and the buffer that drives it, are made one size stronger. The resized buffers
+# are legalized and their nets routed again, and on a routed database the incremental global router took the short
+# way over the macros (0.17 pF), so the new clock arrivals come from a new extraction before any timing repair
+source [file join [file dirname [info script]] clock_report.tcl]
+proc port_spread {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [port_registers] {
+    lassign [clock_arrival $pin slow] clock arrival
+    if {$clock eq "clk"} {
+      dict set arrivals $pin $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set values [dict values $arrivals]
+  return [list $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}] \
+            $arrivals]
+}
+lassign [port_spread] mean early_before late_before arrivals
+global_route -start_incremental
+set before_clocks [snapshot]
+set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_resized {}
+dict for {pin arrival} $arrivals {
+  if {$arrival <= $mean + 0.25} continue
+  set drivers {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend drivers $inst
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master] && ![dict exists $clock_resized [$inst getName]]} {
+      dict set clock_resized [$inst getName] "$master [dict get $stronger $master]"
+      replace_cell [get_cells [$inst getName]] [dict get $stronger $master]
+    }
+  }
+}
+set round_clocks [legalize_and_route $before_clocks clocks]
+write_db $build/eco_clocks.odb
+extract_corners $build/eco_clocks.odb eco_clocks
+file delete $build/eco_clocks.odb
+lassign [port_spread] mean early_after late_after
+
+# round 2: repair
 # Slew and capacitance are repaired with a margin below the Liberty limits, since the new routes differ a little.
 # Hold repair sees scan_en and scan_mode free, so that the shift paths along the chains are repaired too. Nets that
 # the repair changes are estimated from their placement and the rest keep the extraction, since the global routes
 # read back from a routed database miss some pins, which stops the resizer's estimates from them (RSZ-0074)
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+global_route -start_incremental
+set before_repair [snapshot]
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
@@ -87,62 +231,14 @@ foreach inst [$block getInsts] {
     incr dead
   }
 }
+set round_repair [legalize_and_route $before_repair repair]
 
-# legalization
-# only new and resized cells move
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    incr changed
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# routing
-# Rerouting only the changed nets stopped the detailed router on pins of untouched nets that a new neighbour left
-# without an access point (DRT-1231), and again after those nets were cleared, so every signal net is routed anew
-# from fresh global routes with the settings of the routing stage
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# the diodes were placed for the old routes, and the new ones get their own
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    odb::dbInst_destroy $inst
-  }
-}
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
-global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/eco_congestion.rpt
-
-repair_antennas -iterations 5 -ratio_margin 50
-check_placement -verbose
-global_connect
-source [file join [file dirname [info script]] vias.tcl]
-set route_args [list -save_guide_updates -verbose 1]
-detailed_route {*}$route_args -output_drc $reports/eco_drc.rpt
+# antennas
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin 50
   check_placement -verbose
   global_connect
-  detailed_route {*}$route_args -output_drc $reports/eco_drc_$round.rpt
+  detailed_route {*}$route_args -output_drc $reports/eco_drc_antenna_$round.rpt
 }
 set antennas [check_antennas -report_file $reports/eco_antennas.txt]
 
@@ -162,7 +258,16 @@ foreach name {"setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS slow (ns)" "
   puts $report [format "%-34s %12s %12s" $name $old $new]
 }
 puts $report ""
-puts $report [format "%-34s %d" "cells new or resized" $changed]
+puts $report [format "%-34s %+.3f / %+.3f" "port registers, earliest from mean" $early_before $early_after]
+puts $report [format "%-34s %+.3f / %+.3f" "port registers, latest from mean" $late_before $late_after]
+puts $report [format "%-34s %d" "clock buffers made stronger" [dict size $clock_resized]]
+dict for {name change} $clock_resized {
+  puts $report [format "  %-32s %s" $name [join $change " to "]]
+}
+foreach round {clocks repair} figures [list $round_clocks $round_repair] {
+  lassign $figures changed touched left_wired
+  puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
+}
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]

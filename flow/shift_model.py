@@ -10,12 +10,37 @@ def interpolate(index, values, load):
     return values[position - 1] + (values[position] - values[position - 1]) * (load - low) / (high - low)
 
 
+def bound(driven, ideal, source):
+    """the driven model with each setup and hold value replaced by the larger of the two models' values"""
+    if len(driven) != len(ideal):
+        sys.exit(f"{source}: the driven and ideal models differ in length ({len(driven)} and {len(ideal)} lines)")
+    merged = []
+    timing_type = None
+    replaced = 0
+    for number, (text, other) in enumerate(zip(driven, ideal), 1):
+        found = re.match(r"\s*timing_type : (\w+);", text)
+        if found:
+            timing_type = found.group(1)
+        first = re.match(r'(\s*)values\("([^"]+)"\);', text)
+        second = re.match(r'(\s*)values\("([^"]+)"\);', other)
+        if first and second and timing_type and timing_type.split("_")[0] in ("setup", "hold"):
+            values = [max(float(a), float(b)) for a, b in zip(first.group(2).split(","), second.group(2).split(","))]
+            text = f'{first.group(1)}values("{",".join(f"{value:.5f}" for value in values)}");\n'
+            replaced += 1
+        elif text != other:
+            sys.exit(f"{source}: the driven and ideal models differ outside setup and hold at line {number}")
+        merged.append(text)
+    print(f"bounded {replaced} setup and hold tables")
+    return merged
+
+
 def main():
     parser = argparse.ArgumentParser(description="shift the output tables of a timing model by each pin's own wire")
     parser.add_argument("source")
     parser.add_argument("wires", help="lines of output pin and wire capacitance in the model's unit")
     parser.add_argument("target")
     parser.add_argument("--title", required=True, help="first line of the model, as a comment")
+    parser.add_argument("--bound", help="the model written with ideal input edges, whose larger setup and hold are kept")
     arguments = parser.parse_args()
 
     wires = {}
@@ -27,9 +52,14 @@ def main():
     shifted = dict.fromkeys(wires, 0)
     pin = None
     index = None
-    with open(arguments.source) as lines, open(arguments.target, "w") as output:
+    with open(arguments.source) as lines:
+        source = lines.readlines()
+    if arguments.bound:
+        with open(arguments.bound) as lines:
+            source = bound(source, lines.readlines(), arguments.source)
+    with open(arguments.target, "w") as output:
         output.write(f"/* {arguments.title} */\n")
-        for text in lines:
+        for text in source:
             found = re.match(r'\s*pin\("([^"]+)"\)', text)
             if found:
                 pin = found.group(1)

@@ -14,10 +14,13 @@ export VIEWS_DIR VIEW_DB VIEW_GDS
 
 views: $(VIEW_FILES)
 
-# a corner's parasitics and timing model, then its standalone constraints by mode, each in a session of its own
+# a corner's parasitics and timing model, in two sessions with the data inputs undriven and driven, then its
+# standalone constraints by mode, each in a session of its own
 define view_corner
-	THREADS=$(VIEW_THREADS) VIEW_CORNER=$(1) VIEW_CORNER_NAME=$(2) VIEW_LIBS="$(3)" \
-	  $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log > /dev/null
+	for edge in ideal driven; do \
+	  THREADS=$(VIEW_THREADS) VIEW_CORNER=$(1) VIEW_CORNER_NAME=$(2) VIEW_LIBS="$(3)" VIEW_INPUT_EDGE=$$edge \
+	    $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_$(1)_$$edge.log > /dev/null; \
+	done
 	for mode in $(VIEW_MODES); do \
 	  THREADS=$(VIEW_THREADS) VIEW_MODE=$$mode VIEW_CORNER_NAME=$(2) VIEW_LIBS="$(3)" \
 	    $(OPENROAD_RUN) flow/write_sdc.tcl 2>&1 | tee $(LOGS)/views_$${mode}_$(1).log > /dev/null; \
