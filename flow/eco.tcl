@@ -172,6 +172,7 @@ lassign [port_spread] mean early_before late_before arrivals
 global_route -start_incremental
 set before_clocks [snapshot]
 set stronger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set stronger_driver [dict merge {sg13g2_buf_1 sg13g2_buf_2} $stronger]
 set clock_resized {}
 dict for {pin arrival} $arrivals {
   if {$arrival <= $mean + 0.25} continue
@@ -204,19 +205,36 @@ lassign [port_spread] mean early_after late_after
 # Hold repair sees scan_en and scan_mode free, so that the shift paths along the chains are repaired too. Nets that
 # the repair changes are estimated from their placement and the rest keep the extraction, since the global routes
 # read back from a routed database miss some pins, which stops the resizer's estimates from them (RSZ-0074)
+# Slew and capacitance are repaired with scan_en and scan_mode free as well: held constant, their nets carry no
+# transition, and the repair passed over the scan enable's fanout buffers, whose wires across the die reached 2.58 ns
+# of slew against 2.51 (run 011)
+proc free_scan {free} {
+  foreach port {scan_en scan_mode} {
+    if {$free} {
+      unset_case_analysis [get_ports $port]
+    } else {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}
+proc repair {hold} {
+  free_scan 1
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  free_scan 0
+  repair_timing -setup -setup_margin 0.05 -verbose
+  if {$hold} {
+    free_scan 1
+    unset_dont_use [get_lib_cells sg13g2_dlygate*]
+    repair_timing -hold -hold_margin 0.05 -verbose
+    set_dont_use [get_lib_cells sg13g2_dlygate*]
+    free_scan 0
+    repair_timing -setup -setup_margin 0.05 -verbose
+  }
+}
 global_route -start_incremental
 set before_repair [snapshot]
 est::set_parasitics_src placement
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-unset_dont_use [get_lib_cells sg13g2_dlygate*]
-repair_timing -hold -hold_margin 0.05 -verbose
-set_dont_use [get_lib_cells sg13g2_dlygate*]
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 0.05 -verbose
+repair 1
 
 # dead buffers
 # placement repair can leave a buffer whose net lost all its loads to later buffering, which serves nothing
@@ -247,6 +265,50 @@ write_db $build/eco.odb
 # figures after the new routes are extracted
 extract_corners $build/eco.odb eco_after
 set after [timing_figures]
+
+# round 3: what the second round's new routes left
+# Repair after the second round still works on estimates for the nets it changes. Where the extraction of its result
+# shows setup, slew or capacitance misses, setup and the electrical limits are repaired once more on it, and routed
+# the same way. Hold is left as the second round made it
+set round_last {0 0 0}
+lassign $after setup_slow - - - - - - - slews capacitances
+if {$setup_slow < 0 || $slews > 0 || $capacitances > 0} {
+  global_route -start_incremental
+  set before_last [snapshot]
+  # The repair evaluates a net on its own estimate, which can lie under the extraction, and then leaves it. So each
+  # buffer that drives a net over its slew or capacitance limit on this extraction first gets the next size, whose
+  # limits are higher
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_round2.txt
+  set upsized {}
+  foreach text [split [read [set file [open $reports/eco_electrical_round2.txt]]] \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $text -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger_driver $master] && ![dict exists $upsized [$inst getName]]} {
+      dict set upsized [$inst getName] "$master [dict get $stronger_driver $master]"
+      replace_cell [get_cells [$inst getName]] [dict get $stronger_driver $master]
+    }
+  }
+  close $file
+  est::set_parasitics_src placement
+  repair 0
+  set round_last [legalize_and_route $before_last last]
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 50
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_args -output_drc $reports/eco_drc_last_antenna_$round.rpt
+  }
+  set antennas [check_antennas -report_file $reports/eco_antennas.txt]
+  write_db $build/eco.odb
+  extract_corners $build/eco.odb eco_after
+  set after [timing_figures]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 file delete {*}[glob -nocomplain $build/eco_*.spef]
 
@@ -264,10 +326,11 @@ puts $report [format "%-34s %d" "clock buffers made stronger" [dict size $clock_
 dict for {name change} $clock_resized {
   puts $report [format "  %-32s %s" $name [join $change " to "]]
 }
-foreach round {clocks repair} figures [list $round_clocks $round_repair] {
+foreach round {clocks repair last} figures [list $round_clocks $round_repair $round_last] {
   lassign $figures changed touched left_wired
   puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
 }
+puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
