@@ -1,16 +1,16 @@
 name,figure,value
 sce,bench_stall_run_cycles,43512
 sce,bench_strip_cycles,4321
-sce,cell_area_um2,742971
+sce,cell_area_um2,742765
 sce,core_area_um2,2.36966e+06
 sce,die_area_um2,2.40649e+06
 sce,excepted_endpoints,76
 sce,exceptions,11
-sce,hold_slack_ns,0.007512
+sce,hold_slack_ns,0.026331
 sce,max_delays_ns,8.333
 sce,period_ns,8.333
-sce,power_mw,63.1564
-sce,setup_slack_ns,-0.979194
+sce,power_mw,62.6232
+sce,setup_slack_ns,0.183194
 sce,synth_cells,32651
 sce,timed_endpoints,30083
-sce,wire_length_um,3.51714e+06
+sce,wire_length_um,3.41971e+06
