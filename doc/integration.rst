@@ -167,9 +167,11 @@ Timing models
 
 The Liberty models are written from the routed block with mode func, one
 corner per session, so that each model carries only its own corner's delays.
-Clock insertion delay inside the block is about 3.5 ns at the slow corner
-and 1.6 ns at the fast corner (run 003), and the port budgets count from the
-mean arrival at the port registers. The LEF abstract carries no antenna
+The mean clock arrival at the registers is 2.99 ns at the slow corner,
+1.86 ns at typical and 1.23 ns at fast (sign-off, run 011), and the models
+carry the insertion from 1.00 to 3.57 ns at slow; the port budgets count
+from the mean arrival at the port registers, which lie within 0.411 ns of
+it at slow (run 011). The LEF abstract carries no antenna
 values, so the top level protects the block's inputs with diodes of its own.
 
 A model's setup and hold are single values, while the edge that reaches an

@@ -714,7 +714,10 @@ stall register serves the whole block and no copy per region is needed. The
 distribution is built after global placement: every net of the stall's
 fan-out cone that spans more than 300 um gets clusters of up to eight loads
 within 150 um, each driven by a sg13g2_buf_4, on a trunk of sg13g2_buf_8
-repeaters every 300 um from the driver towards the farthest cluster.
+repeaters every 300 um from the driver towards the farthest cluster. On
+the signed-off layout (run 011) the ``stall`` group's 22 endpoints meet
+setup at slow with 1.147 ns to spare (``checks/path_groups``, which lists
+the arrival at each).
 
 The macro clock advance is set by the macros' own branch from the clock root.
 At the slow corner it is 1.9 to 2.0 ns against an input hold need of up to

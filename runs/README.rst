@@ -109,3 +109,12 @@ area is the standard-cell area.
      - 0
      - 0 (router), 0 (deck)
      - 742,970
+   * - :doc:`011-eco-rounds`
+     - 88ed98d, f19e5bf, f112b61
+     - routed, ECO in three rounds, GDS, views, full sign-off (SIGNOFF PASS)
+     - +0.183
+     - 0
+     - +0.026
+     - 0
+     - 0 (router), 0 (deck)
+     - 742,765

@@ -13,45 +13,54 @@ works on the other bank.
 
 ![routed block](runs/layout.png)
 
-The picture (run 010) shows the routed block's placement density: the two macro
+The picture (run 011) shows the routed block's placement density: the two macro
 columns (bank A west, bank B east, R and C0 above the central band, C1 and S
 below it) and the logic in the band and the middle channel. It is drawn by
 `make picture`.
 
 ## Targets and results
 
-Figures are from run 010, the release run (`make signoff` from a fresh clone
-of commit 09c56f7, with the ECO change of 7389bc4), unless another run is
-named. See `runs/010-release.rst`.
+Figures are from run 011 (`runs/011-eco-rounds.rst`): the flow built from
+an empty build folder (stages to routing at commit 88ed98d, the ECO at
+f19e5bf), and the sign-off run of commit f112b61 on it, `make signoff THREADS=6 ROUTE_THREADS=8 FINISH_THREADS=4
+VIEW_THREADS=4 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`, unless another run
+is named.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | -0.979 ns, 24 of 12,329 endpoints | open |
-| hold, every corner and mode | slack >= 0 | +0.0075 ns | met |
-| routed setup slack, `stall` group | >= 0 at slow | -0.640 ns (`checks/path_groups`) | open |
-| routed setup slack, `broadcast` group | >= 0 at slow | +4.611 ns | met |
+| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.183 ns | met |
+| hold, every corner and mode | slack >= 0 | +0.026 ns (fast) | met |
+| routed setup slack, `stall` group | >= 0 at slow | +1.147 ns, 22 endpoints (`checks/path_groups`) | met |
+| routed setup slack, `broadcast` group | >= 0 at slow | +4.638 ns, 144 endpoints | met |
 | strip period (`bench_strip_cycles`) | under 4,400 cycles, design target 4,350 | 4,321 | met |
 | stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,512, bit-exact | met |
 | cells | 31,000 planned, 62,000 ceiling | 32,651 after synthesis | met |
 | outline | 1.6:1, long edges north and south | 1,962.24 x 1,226.40 um (2,406,491 um2), frozen | met |
-| static IR drop | 3% per rail | 0.26% VDD, 0.18% VSS | met |
-| slew and capacitance | Liberty limits | 27 pins over on slew, 16 on capacitance, slow corner | open |
-| port-register skew | 0.5 ns | 0.589 ns at slow | open |
+| static IR drop | 3% per rail | 0.21% VDD, 0.15% VSS | met |
+| slew and capacitance | Liberty limits | 0 pins over (worst 2.386 of 2.507 ns, 298.3 of 300 fF) | met |
+| port-register skew | 0.5 ns | 0.411 ns at slow | met |
+| Liberty models against the block | 5 ps setup and hold, 10 ps clock to output | 0.0 ps and 3.2 ps (`checks/liberty_model`) | met |
 | DRC | no marker | 0 markers | met |
 | LVS | clean | clean | met |
-| power (typical corner, workload) | | 63.16 mW (estimate) | |
+| power (typical corner, workload) | | 62.62 mW (estimate) | |
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is the commit that carries this README
-(tagged `v1.0` where tags land), with the layout of run 010. Its sign-off
-gives SIGNOFF FAIL: setup at slow, slew and capacitance of a few long nets,
-port skew, and the Liberty-model comparison (`rebuilt`, whose committed
-models were replaced after the run), each listed in `signoff/pending` with
-its figure and cause. The routed database met setup on its own extraction
-(+0.111 ns) before the ECO round, and the ECO's full reroute lost it again.
-Every functional check passes: bench on RTL and both netlists, coverage,
-mutants, equivalence, crossings, LVS, DRC, routing, antennas and IR drop.
+Run 011 gives **SIGNOFF PASS** on `sce` (30 checks passed; frozen, levels,
+faults and record not applicable), every own check passes, and
+`signoff/pending` is empty. The release bars, `signoff run
+signoff/sce.toml --release` on the same build, also give **SIGNOFF PASS**
+(31 passed; frozen, levels and faults not applicable); that run did not run
+the kit's extra DRC rules, which it leaves out for a release of over 10,000
+cells. Release 1.1 is the commit that carries this README (tagged `v1.1` where tags land); release 1.0 (commit
+88ed98d, run 010) was not signed off.
+
+The run was made in one build folder over the session that built it, not
+from a fresh clone: routing came from commit 88ed98d's flow, the ECO stage
+from f19e5bf, and sign-off from f112b61, and each stage's stamp (a hash of
+its inputs' content) shows that nothing before the ECO differs between them.
+The margins are small: 0.183 ns of setup at slow, 26 ps of hold at fast,
+and 1.7 fF under the capacitance limit at `u_bank_a.rdata_q[238]`.
 
 ## Tools
 
@@ -70,14 +79,16 @@ The test command, which CI runs:
 |---|---|
 | `make test` | model tests, and sign-off's lock, design, bench, mutants and coverage |
 | `make place` | synthesis, floorplan, power grid and placement in `build/sce/` |
-| `make finish` | scan, clock tree, routing, the ECO round on extracted parasitics, fill and GDS |
+| `make finish` | scan, clock tree, routing, the ECO in three rounds on extracted parasitics, fill and GDS |
 | `make views` | GDS, LEF, netlists, and SPEF, Liberty and standalone SDC at both corners in `build/sce/views/` |
 | `make signoff` | the whole flow to the views, the full sign-off run and the own checks |
 | `make update-models` | copies the built Liberty models to `views/`, where sign-off compares them with each build |
 
 The thread count is pinned for repeatable runs: the release was built with
 `make signoff THREADS=6 ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4
-SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`.
+SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`. The thread counts are part of each
+stage's stamp, so give every make target of a build folder the same counts
+(`make update-models` and `make picture` too), or its stages are rebuilt.
 
 `checks/` holds the checks that sign-off does not make: a scan shift through
 every chain, a four-state reset simulation, the floorplan and scan targets,
