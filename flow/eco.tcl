@@ -98,16 +98,40 @@ proc legalize_and_route {snapshot round} {
     set_placement_padding -instances $cells -left 1 -right 1
   }
   # Where the rows around a new cell are full, it finds no site among locked neighbours (DPL-0036 on six cells in
-  # the north strip, run 012). The neighbours are then freed and legalized with it, and the nets of every cell that
-  # moves are routed again below
+  # the north strip, run 012). The unchanged cells within 30 um of a changed one are then freed and legalized with
+  # it, and all of them only if that fails too; the nets of every cell that moves are routed again below. Freeing
+  # all of them at once in run 012 moved cells across the north strip, and each later round's detailed routing took
+  # some 40 minutes
   if {[catch {detailed_placement} message]} {
-    puts "legalization with locked neighbours failed ($message), so the unchanged cells are freed"
+    set reach [ord::microns_to_dbu 30]
+    set boxes {}
+    foreach inst $changed {
+      lassign [$inst getLocation] x y
+      lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    }
+    set freed 0
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
+      if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        lassign $box x_low y_low x_high y_high
+        if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+          $inst setPlacementStatus PLACED
+          incr freed
+          break
+        }
       }
     }
-    detailed_placement
+    puts "legalization with locked neighbours failed ($message), so $freed unchanged cells within 30 um are freed"
+    if {[catch {detailed_placement} message]} {
+      puts "legalization with near neighbours freed failed ($message), so all unchanged cells are freed"
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+      detailed_placement
+    }
   }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -244,6 +268,25 @@ proc repair {hold} {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
   }
 }
+# The registers on the macros' pins keep their cell and site through the repair: in run 012 the repair made
+# u_bank_a.rdata_q[237] one size stronger, the legalization found it a site 350 um from its macro pin, and the
+# pin's net then loaded A_DOUT[45] with 129.5 fF against 64. Their nets may still be buffered
+set pin_registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {[[$cell getMaster] isSequential]} {
+        dict set pin_registers [$cell getName] 1
+      }
+    }
+  }
+}
+set_dont_touch [get_cells [dict keys $pin_registers]]
+
 global_route -start_incremental
 set before_repair [snapshot]
 est::set_parasitics_src placement

@@ -80,7 +80,9 @@ module sce_dma (
   logic [63:0] fifo_data [FIFO_DEPTH];
   logic [FIFO_DEPTH-1:0] fifo_last;
   logic [2:0]  write_pointer;
-  logic [2:0]  read_pointer;
+  logic [FIFO_DEPTH-1:0] read_entry;
+  logic [63:0] head_data;
+  logic        head_last;
   logic [2:0]  fifo_count;
   logic [2:0]  reserved;
   logic        fifo_empty;
@@ -339,7 +341,7 @@ module sce_dma (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_entry <= FIFO_DEPTH'(1);
       fifo_count <= '0;
       reserved <= '0;
     end else begin
@@ -347,21 +349,35 @@ module sce_dma (
         write_pointer <= write_pointer == FIFO_LAST_ENTRY ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer == FIFO_LAST_ENTRY ? 3'd0 : read_pointer + 3'd1;
+        read_entry <= {read_entry[FIFO_DEPTH-2:0], read_entry[FIFO_DEPTH-1]};
       end
       fifo_count <= fifo_count + 3'(push) - 3'(pop);
       reserved <= reserved + 3'(drain_issue) - 3'(pop);
     end
   end
 
+  // head of the buffer
+  // read_entry has one bit per entry, set for the oldest, and moves on by one entry at each pop. Kept one-hot, it
+  // selects the head without a decoder: the 448 buffer registers spread along the north strip, and a decoded pointer
+  // put two more gate levels and their fan-out on the path to st_data. It stays on the free-running clock, so that
+  // the reset reaches it in simulation too, where an asynchronous reset that is low from the start acts only at a
+  // clock edge
+  always_comb begin
+    head_data = '0;
+    head_last = 1'b0;
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      head_data |= {64{read_entry[entry]}} & fifo_data[entry];
+      head_last |= read_entry[entry] & fifo_last[entry];
+    end
+  end
+
   // st port
   always_ff @(posedge clk) begin
     st_valid <= port_clear_n & (~advance | ~fifo_empty);
-    st_last <= port_clear_n & (advance ? ~fifo_empty & fifo_last[read_pointer] : st_last);
+    st_last <= port_clear_n & (advance ? ~fifo_empty & head_last : st_last);
   end
 
-  // st_data is clocked only when an entry is popped, so it holds while st_valid is low instead of following the
-  // read pointer
+  // st_data is clocked only when an entry is popped, so it holds while st_valid is low instead of following the head
   sce_clock_gate u_gate_store (
     .clk    (clk),
     .enable (pop),
@@ -373,7 +389,7 @@ module sce_dma (
     if (!rst_n) begin
       st_data <= '0;
     end else begin
-      st_data <= fifo_data[read_pointer];
+      st_data <= head_data;
     end
   end
 
