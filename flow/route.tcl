@@ -29,7 +29,9 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 
 # global routing
-global_route -congestion_iterations 50 -verbose \
+# run 014's placement left 3 overflows after 50 rip-up rounds, at the mouths of the channel beside the R macros, and
+# none after 63
+global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/route_congestion.rpt
 
 # repair on global-route parasitics
