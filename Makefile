@@ -36,7 +36,7 @@ B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 
-.PHONY: synth floorplan pdn place ci-place ci test picture picture-gates clean FORCE
+.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv picture picture-gates clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -95,6 +95,10 @@ test:
 ci: test ci-place
 	$(SIGNOFF) run signoff/sce.toml --early $(B)/global_place.odb
 	$(MAKE) check-floorplan FLOORPLAN_ODB=$(B)/global_place.odb
+
+# equivalence of the drain buffer's one-hot head select with the read pointer it replaced
+dma-head-equiv:
+	tests/cases/dma_head/run
 
 # the README's layout picture, from the routed database without fill
 picture: $(B)/eco.odb

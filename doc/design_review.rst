@@ -282,3 +282,64 @@ Not reviewed: the scheduler's, window's, warp's and merge's files, which the
 review did not read (the merged-word timing and the reading of read data
 only after an access rest on the specification there), and the routed
 timing of the new enable paths, which ``checks/path_groups`` reports.
+
+Drain buffer head select
+========================
+
+The one-hot read select that replaced the drain buffer's read pointer (see
+the specification's RTL freeze section) was checked by a formal equivalence
+proof of the DMA unit before and after the change, run with
+``make dma-head-equiv`` (``tests/cases/dma_head``). A miter drives both
+copies from the same inputs with any clock waveform, holds ``port_clear_n``
+low to the first clock edge and ``rst_n`` to the second, as the reset
+synchronizer does, and leaves every input free afterwards, ``scan_en`` and
+later resets included. It asserts that all 15 outputs agree at every step,
+that the new select is the one-hot code of the old pointer, and that every
+other register of the two copies agrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine
+     - result
+     - time
+   * - proof
+     - k-induction, yices 2.7.0, depth 4
+     - PASS
+     - 8 s
+   * - proof
+     - abc pdr
+     - PASS
+     - 675 s
+   * - cover (a pop from entry 6, a word accepted on ``st_``)
+     - yices, depth 48
+     - both reached
+     - 4 s
+   * - proof on a copy whose select resets to entry 1
+     - k-induction
+     - FAIL at step 1
+     - under 10 s
+   * - bounded check on a copy that rotates the wrong way
+     - yices, depth 32
+     - FAIL at the first pop
+     - 29 s
+
+The clock gate cell is modelled by its function (a latch open while the
+clock is low, on the enable or the scan enable, and an AND), with no delays.
+The proof covers the RTL only, and says nothing of the X values a simulation
+can show. The old pointer left at 7 by a scan load wrapped to 0 at the next
+pop, while a select left with no bit set by a scan load reads zeros until
+the next reset, and one with several bits set returns the OR of those
+entries. Normal operation after a scan test therefore needs a reset, as it
+does for the rest of the state.
+
+A simulation hazard was found while the change was made. A register with an
+asynchronous reset on a gated clock is reset in simulation only at an edge of
+its gated clock or at a falling edge of ``rst_n``, and the bench holds
+``rst_n`` low from time 0. A first version that clocked the select by the
+store gate, which stays closed during reset, started every bench run with
+the select at 0 and failed 10 of the bench's 12 runs. The select is therefore on the
+free-running clock with an enable. The other gated registers are reset in
+hardware, but in simulation they start from the bench's random initial
+values, and the bench passes with them.

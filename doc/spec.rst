@@ -930,3 +930,12 @@ multiplexers of the gated registers, which brings utilization at the
 floorplan to 54.6%. It was reviewed against this specification and the
 change alone (see the design review), and the bench, coverage and mutants
 were run again on it.
+
+A third change was made after freeze, for timing. Run 012's sign-off missed
+setup at the slow corner by 0.948 ns on 31 paths from the drain buffer's
+read pointer to ``st_data``: the placer spread the buffer's 448 registers
+along the north strip, and the pointer's decoder and its fan-out stood ahead
+of the selection of the head. The three-bit read pointer was replaced by a
+one-hot read select of seven flip-flops (``read_entry``), one for each entry,
+which selects the head through one AND-OR level. The ports behave exactly as
+before, and the bench, coverage and mutants were run again on it.

@@ -101,6 +101,7 @@ The test command, which CI runs:
 | `make update-models` | copies the built Liberty models to `views/`, where sign-off compares them with each build |
 | `make duty` | share of the workload's cycles in which each clock gate is open (`flow/enable_duty.py`) |
 | `make power-breakdown` | power by cell class and flip-flop power by unit from sign-off's per-instance table |
+| `make dma-head-equiv` | formal equivalence of the DMA unit with its drain buffer head selected by the read pointer or by the one-hot select (`sby`, `yices`) |
 | `make picture`, `make picture-gates` | the two pictures in `runs/` from the routed database |
 
 The thread count is pinned for repeatable runs: the release was built with
