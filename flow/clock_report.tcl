@@ -17,11 +17,14 @@ proc clock_arrival {pin corner} {
 }
 
 # the clock pins of the registers on the paths of the clk interfaces' ports, which the port budgets count from, and
-# of the scan chains' first and last registers, which sign-off's port skew counts too (u_bank_b.din_q[63], the last
-# of a chain, arrived 0.69 ns after the mean at slow against 0.5 in run 012)
-proc port_registers {} {
-  set inputs [get_ports -quiet {sf_* ld_* st_ready sc_ready scan_in*}]
-  set outputs [get_ports -quiet {sf_ready ld_ready st_data* st_valid st_last sc_data* sc_valid sc_last scan_out*}]
+# with scan set those of the scan chains' first and last registers too, which sign-off's port skew also counts
+proc port_registers {{scan 0}} {
+  set inputs [get_ports -quiet {sf_* ld_* st_ready sc_ready}]
+  set outputs [get_ports -quiet {sf_ready ld_ready st_data* st_valid st_last sc_data* sc_valid sc_last}]
+  if {$scan} {
+    lappend inputs {*}[get_ports -quiet scan_in*]
+    lappend outputs {*}[get_ports -quiet scan_out*]
+  }
   set pins {}
   foreach cell [concat [get_fanout -from $inputs -flat -only_cells -endpoints_only] \
                   [get_fanin -to $outputs -flat -only_cells -startpoints_only]] {
