@@ -318,16 +318,18 @@ estimate_parasitics -placement
 
 # port register balancing
 # Port budgets count from the mean arrival at the registers, so a port register far from that mean gains or loses the
-# difference. Registers on the clk ports that arrive early are given buffers of their own ahead of the clock pin until
-# all lie within 0.2 ns of the latest, measured at the slow corner, where the spread is largest
+# difference. Registers on the clk ports that arrive more than 0.2 ns before the registers' mean are given buffers of
+# their own ahead of the clock pin, measured at the slow corner, where the spread is largest. Raising them to the
+# latest instead put 286 buffers on the st_data registers' branch and its neighbours in the north strip, which
+# could then not be legalized after repair (DPL-0036, run 014); late ones are mended in the ECO's first round
 sta::worst_slack_cmd max
 set port_pins [port_registers]
 set arrivals [lmap pin $port_pins { lindex [clock_arrival $pin slow] 1 }]
-set latest [tcl::mathfunc::max {*}$arrivals]
+set port_floor [expr {[mean_arrival $registers slow] - 0.2}]
 set port_buffers 0
 set port_buffer_delay 0.12
 foreach pin $port_pins arrival $arrivals {
-  set count [expr {min(4, int(ceil(($latest - 0.2 - $arrival) / $port_buffer_delay)))}]
+  set count [expr {min(4, int(ceil(($port_floor - $arrival) / $port_buffer_delay)))}]
   if {$count <= 0} continue
   set iterm [sta::sta_to_db_pin $pin]
   lassign [[$iterm getInst] getLocation] x y

@@ -186,9 +186,7 @@ set route_args [list -save_guide_updates -verbose 1]
 # the st_data registers on them arrived 0.43 ns after the port registers' mean on the routed database's extraction
 # (sign-off read 0.59 against its bar of 0.5, run 010). The leaf buffer of each port register that arrives more than
 # 0.25 ns after the mean at slow, and the buffer that drives it, are made one size stronger. The scan chains' ends
-# count here as in sign-off (u_bank_b.din_q[63], the last of a chain, 0.69 ns after the mean in run 012), but not in
-# the tree's port balancing, which delays early registers up to the latest: with them it added 313 buffers in place
-# of 44, and the north strip could no longer be legalized after repair (DPL-0036, run 014). The resized buffers
+# count here, as in sign-off (u_bank_b.din_q[63], the last of a chain, was 0.69 ns after the mean in run 012). The resized buffers
 # are legalized and their nets routed again, and on a routed database the incremental global router took the short
 # way over the macros (0.17 pF), so the new clock arrivals come from a new extraction before any timing repair
 source [file join [file dirname [info script]] clock_report.tcl]
