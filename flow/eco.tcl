@@ -291,6 +291,11 @@ set_dont_touch [get_cells [dict keys $pin_registers]]
 global_route -start_incremental
 set before_repair [snapshot]
 est::set_parasitics_src placement
+
+# buffer chains (flow/buffer_chains.tcl)
+source [file join [file dirname [info script]] buffer_chains.tcl]
+set chained [remove_buffer_chains]
+
 repair 1
 
 # dead buffers
@@ -388,6 +393,7 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
   puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
 }
 puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
+puts $report [format "%-34s %d" "chained rebuffer cells removed" $chained]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
