@@ -230,6 +230,9 @@ dict for {pin arrival} $arrivals {
     }
   }
 }
+# clock nets over the fanout limit (flow/clock_fanout.tcl)
+source [file join [file dirname [info script]] clock_fanout.tcl]
+set clock_twins [split_clock_nets 8]
 set round_clocks [legalize_and_route $before_clocks clocks]
 write_db $build/eco_clocks.odb
 extract_corners $build/eco_clocks.odb eco_clocks
@@ -393,6 +396,7 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
   puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
 }
 puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
+puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
 puts $report [format "%-34s %d" "chained rebuffer cells removed" $chained]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
