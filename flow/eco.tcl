@@ -284,20 +284,19 @@ foreach inst [$block getInsts] {
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {[[$cell getMaster] isSequential]} {
-        dict set pin_registers [$cell getName] 1
+        dict set pin_registers [$cell getName] $cell
       }
     }
   }
 }
-set_dont_touch [get_cells [dict keys $pin_registers]]
+# odb's flag is the one the resizer reads; set_dont_touch by name missed every register whose name has an index
+foreach cell [dict values $pin_registers] {
+  $cell setDoNotTouch 1
+}
 
 global_route -start_incremental
 set before_repair [snapshot]
 est::set_parasitics_src placement
-
-# buffer chains (flow/buffer_chains.tcl)
-source [file join [file dirname [info script]] buffer_chains.tcl]
-set chained [remove_buffer_chains]
 
 repair 1
 
@@ -397,7 +396,6 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
 }
 puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
-puts $report [format "%-34s %d" "chained rebuffer cells removed" $chained]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
