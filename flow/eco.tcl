@@ -289,9 +289,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# odb's flag is the one the resizer reads; set_dont_touch by name missed every register whose name has an index
-foreach cell [dict values $pin_registers] {
-  $cell setDoNotTouch 1
+# A dont-touch register stops the repair where it buffers the register's input net (RSZ-3006, run 015), so a
+# register that the repair resizes gets its cell back after it, at the site it had
+proc restore_pin_registers {snapshot pin_registers} {
+  lassign $snapshot masters
+  set restored 0
+  dict for {name cell} $pin_registers {
+    set master [dict get $masters $name]
+    if {[[$cell getMaster] getName] ne $master} {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+  return $restored
 }
 
 global_route -start_incremental
@@ -299,6 +309,7 @@ set before_repair [snapshot]
 est::set_parasitics_src placement
 
 repair 1
+set pin_restored [restore_pin_registers $before_repair $pin_registers]
 
 # dead buffers
 # placement repair can leave a buffer whose net lost all its loads to later buffering, which serves nothing
@@ -361,6 +372,7 @@ if {$setup_slow < 0 || $slews > 0 || $capacitances > 0} {
   close $file
   est::set_parasitics_src placement
   repair 0
+  incr pin_restored [restore_pin_registers $before_last $pin_registers]
   set round_last [legalize_and_route $before_last last]
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 50 -allow_congestion
@@ -396,6 +408,7 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
 }
 puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
+puts $report [format "%-34s %d" "macro pin registers given back their cell" $pin_restored]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
