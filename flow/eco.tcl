@@ -190,6 +190,16 @@ set route_args [list -save_guide_updates -verbose 1]
 # are legalized and their nets routed again, and on a routed database the incremental global router took the short
 # way over the macros (0.17 pF), so the new clock arrivals come from a new extraction before any timing repair
 source [file join [file dirname [info script]] clock_report.tcl]
+# A chain of sg13g2_buf_2 between a register's clock pin and its clock net delays that register's clock by about
+# 0.09 ns a buffer at slow and 0.04 ns at fast: measured on run 015's ECO database, one to four buffers ahead of
+# u_select.replace_q with the extraction of all other nets
+set clock_delay_ns 0.09
+proc delay_clock {clock_pin count} {
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name clkdelay -net_name clkdelay_net
+    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+  }
+}
 proc port_spread {} {
   sta::worst_slack_cmd max
   set arrivals {}
@@ -230,6 +240,17 @@ dict for {pin arrival} $arrivals {
     }
   }
 }
+# A port register that arrives more than 0.35 ns before the mean at slow gets a delay chain ahead of its clock pin,
+# enough to bring it to 0.25 ns before the mean: after routing, u_lane[4].u_lane.energy_q[13], the last register of a
+# scan chain, was 0.51 ns early and sign-off's port skew failed on it (run 015)
+set clock_delayed {}
+dict for {pin arrival} $arrivals {
+  if {$arrival >= $mean - 0.35} continue
+  set count [expr {min(4, int(ceil(($mean - 0.25 - $arrival) / $clock_delay_ns)))}]
+  delay_clock $pin $count
+  dict set clock_delayed [get_full_name $pin] $count
+}
+
 # clock nets over the fanout limit (flow/clock_fanout.tcl)
 source [file join [file dirname [info script]] clock_fanout.tcl]
 set clock_twins [split_clock_nets 8]
@@ -367,11 +388,38 @@ if {$setup_slow < 0 || $slews > 0 || $capacitances > 0} {
     if {[dict exists $stronger_driver $master] && ![dict exists $upsized [$inst getName]]} {
       dict set upsized [$inst getName] "$master [dict get $stronger_driver $master]"
       replace_cell [get_cells [$inst getName]] [dict get $stronger_driver $master]
+    } elseif {![dict exists $stronger_driver $master] && [$iterm isOutputSignal] && ![dict exists $upsized $name]
+              && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      # a register or gate over its capacitance limit (u_bank_a.rdata_q[239] at 0.33 pF against 0.30 in run 015,
+      # whose cell the macro pin registers keep) gets a buffer beside it that takes its whole net
+      dict set upsized $name "buffered by sg13g2_buf_4"
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name capbuf -net_name capbuf_net
     }
   }
   close $file
+  # Useful skew: a register whose setup still fails on this extraction, by no more than 0.7 ns, gets a delay chain
+  # ahead of its clock pin when the paths that it launches have the slack to give. u_select.replace_q failed by
+  # 0.43 ns in run 015 with its clock 0.68 ns earlier than that of the registers that launch its path, and 1.33 ns
+  # of slack after it. The hold that the chain costs its inputs is repaired in this round
+  set skewed {}
+  set failing {}
+  foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max 0] {
+    lappend failing [get_property $end endpoint] [get_property $end slack]
+  }
+  foreach {pin slack} $failing {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D" || ![[[$iterm getInst] getMaster] isSequential]} continue
+    set count [expr {int(ceil((0.08 - $slack) / $clock_delay_ns))}]
+    if {$count > 8} continue
+    set cell [get_cells -of_objects $pin]
+    set after_slack [get_property [lindex [find_timing_paths -path_delay max -from $cell -scenes slow] 0] slack]
+    if {$after_slack < $count * $clock_delay_ns + 0.2} continue
+    delay_clock [get_pins -of_objects $cell -filter "name==CLK"] $count
+    dict set skewed [get_full_name $cell] [list $slack $count]
+  }
   est::set_parasitics_src placement
-  repair 0
+  repair [expr {[dict size $skewed] > 0}]
   incr pin_restored [restore_pin_registers $before_last $pin_registers]
   set round_last [legalize_and_route $before_last last]
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -407,6 +455,16 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
   puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
 }
 puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
+puts $report [format "%-34s %d" "port registers delayed" [dict size $clock_delayed]]
+dict for {name count} $clock_delayed {
+  puts $report [format "  %-32s %d buffers" $name $count]
+}
+puts $report [format "%-34s %d" "last: registers skewed" [expr {[info exists skewed] ? [dict size $skewed] : 0}]]
+if {[info exists skewed]} {
+  dict for {name figures} $skewed {
+    puts $report [format "  %-32s slack %.3f ns, %d buffers" $name {*}$figures]
+  }
+}
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
 puts $report [format "%-34s %d" "macro pin registers given back their cell" $pin_restored]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
