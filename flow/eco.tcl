@@ -365,17 +365,22 @@ set after [timing_figures]
 # round 3: what the second round's new routes left
 # Repair after the second round still works on estimates for the nets it changes. Where the extraction of its result
 # shows setup, slew or capacitance misses, setup and the electrical limits are repaired once more on it, and routed
-# the same way. Hold is left as the second round made it
+# the same way; hold is repaired too where a register's clock was delayed. The round runs a second time where its own
+# new routes leave a miss: in run 015 one gate that the round had not touched came out 5 fF over its limit
 set round_last {0 0 0}
-lassign $after setup_slow - - - - - - - slews capacitances
-if {$setup_slow < 0 || $slews > 0 || $capacitances > 0} {
+set last_passes 0
+set upsized {}
+set skewed {}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign $after setup_slow - - - - - - - slews capacitances
+  if {!($setup_slow < 0.02 || $slews > 0 || $capacitances > 0)} break
+  incr last_passes
   global_route -start_incremental
   set before_last [snapshot]
   # The repair evaluates a net on its own estimate, which can lie under the extraction, and then leaves it. So each
   # buffer that drives a net over its slew or capacitance limit on this extraction first gets the next size, whose
   # limits are higher
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_round2.txt
-  set upsized {}
   foreach text [split [read [set file [open $reports/eco_electrical_round2.txt]]] \n] {
     if {![regexp {^(\S+)\s.*\(VIOLATED\)} $text -> name]} continue
     set pin [get_pins -quiet $name]
@@ -397,14 +402,13 @@ if {$setup_slow < 0 || $slews > 0 || $capacitances > 0} {
     }
   }
   close $file
-  # Useful skew: a register whose setup still fails on this extraction, by no more than 0.7 ns, gets a delay chain
+  # Useful skew: a register whose setup slack on this extraction is under 0.02 ns, and over -0.7 ns, gets a delay chain
   # ahead of its clock pin when the paths that it launches have the slack to give. u_select.replace_q failed by
   # 0.43 ns in run 015 with its clock 0.68 ns earlier than that of the registers that launch its path, and 1.33 ns
   # of slack after it. The hold that the chain costs its inputs is repaired in this round
-  set skewed {}
   set failing {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
-                 -slack_max 0] {
+                 -slack_max 0.02] {
     lappend failing [get_property $end endpoint] [get_property $end slack]
   }
   foreach {pin slack} $failing {
@@ -454,16 +458,15 @@ foreach round {clocks repair last} figures [list $round_clocks $round_repair $ro
   lassign $figures changed touched left_wired
   puts $report [format "%-34s %d / %d / %d" "$round: cells, nets, nets cleared" $changed $touched $left_wired]
 }
-puts $report [format "%-34s %d" "last: drivers made stronger" [expr {[info exists upsized] ? [dict size $upsized] : 0}]]
+puts $report [format "%-34s %d" "last: passes" $last_passes]
+puts $report [format "%-34s %d" "last: drivers made stronger" [dict size $upsized]]
 puts $report [format "%-34s %d" "port registers delayed" [dict size $clock_delayed]]
 dict for {name count} $clock_delayed {
   puts $report [format "  %-32s %d buffers" $name $count]
 }
-puts $report [format "%-34s %d" "last: registers skewed" [expr {[info exists skewed] ? [dict size $skewed] : 0}]]
-if {[info exists skewed]} {
-  dict for {name figures} $skewed {
-    puts $report [format "  %-32s slack %.3f ns, %d buffers" $name {*}$figures]
-  }
+puts $report [format "%-34s %d" "last: registers skewed" [dict size $skewed]]
+dict for {name figures} $skewed {
+  puts $report [format "  %-32s slack %.3f ns, %d buffers" $name {*}$figures]
 }
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
 puts $report [format "%-34s %d" "macro pin registers given back their cell" $pin_restored]
