@@ -194,9 +194,14 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # 0.09 ns a buffer at slow and 0.04 ns at fast: measured on run 015's ECO database, one to four buffers ahead of
 # u_select.replace_q with the extraction of all other nets
 set clock_delay_ns 0.09
+# The chain is placed at the register's clock pin, so that its last buffer drives a short wire. A chain ahead of
+# u_dma.st_last_reg in the north strip gave that pin 154.6 ps of slew at typical against sign-off's 150 (run 015)
 proc delay_clock {clock_pin count} {
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] - x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name clkdelay -net_name clkdelay_net
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name clkdelay -net_name clkdelay_net \
+      -location $location
     [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
   }
 }
@@ -406,6 +411,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   # ahead of its clock pin when the paths that it launches have the slack to give. u_select.replace_q failed by
   # 0.43 ns in run 015 with its clock 0.68 ns earlier than that of the registers that launch its path, and 1.33 ns
   # of slack after it. The hold that the chain costs its inputs is repaired in this round
+  set port_cells [lmap clock_pin [port_registers 1] { get_full_name [get_cells -of_objects $clock_pin] }]
   set failing {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
                  -slack_max 0.02] {
@@ -417,6 +423,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set count [expr {int(ceil((0.08 - $slack) / $clock_delay_ns))}]
     if {$count > 8} continue
     set cell [get_cells -of_objects $pin]
+    # a port register keeps its clock: a chain ahead of u_dma.st_last_reg, which drives st_last, put it 0.73 ns after
+    # the port registers' mean at sign-off, against 0.5 (run 015)
+    if {[get_full_name $cell] in $port_cells} continue
     set after_slack [get_property [lindex [find_timing_paths -path_delay max -from $cell -scenes slow] 0] slack]
     if {$after_slack < $count * $clock_delay_ns + 0.2} continue
     delay_clock [get_pins -of_objects $cell -filter "name==CLK"] $count
