@@ -216,8 +216,8 @@ and their layout from the kit's abstract and GDS, so every figure of the
 block's timing rests on the kit's SRAM models as given. The parasitics rest
 on the kit's nominal extraction rules with a spread of 12% in capacitance,
 not on corner-specific rules. The power figure is computed at the typical
-corner from the bench's workload and is an estimate: 41.91 mW with the
-clock gating (run 012), against 62.62 mW without (run 011). Because most
+corner from the bench's workload and is an estimate: 41.35 mW with the
+clock gating (run 015), against 62.62 mW without (run 011). Because most
 register groups are clocked only when they load, the block's power follows
 its traffic, and an idle or stalled engine is expected to draw less than the
 workload's figure (not measured).

@@ -137,3 +137,14 @@ area is the standard-cell area.
      - 0
      - 0 (router)
      -
+   * - :doc:`015-release`
+     - b7089ec to 1d1bd6b (6ff5388 not run)
+     - fresh clone; routed, ECO (five starts), GDS, views, full sign-off on a
+       copy (SIGNOFF FAIL: port skew and clock slew at one register, one
+       capacitance pin)
+     - +0.215
+     - 0
+     - +0.047
+     - 0
+     - 0 (router), 0 (deck)
+     - 738,499

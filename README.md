@@ -22,56 +22,51 @@ gates as red dots, with their gated clock nets in yellow. They are drawn by
 
 ## Targets and results
 
-Figures are from run 012 (`runs/012-power-breakdown.rst`): the clock-gated
-design built in one build folder at `THREADS=6 ROUTE_THREADS=8
-FINISH_THREADS=4 VIEW_THREADS=4 SIGNOFF_THREADS=8`, with the flow of commit
-52d2c0e, and its `make signoff`, unless another run is named. Run 011's
-figures are those of release 1.1.
+Figures are from run 015 (`runs/015-release.rst`): a fresh clone of b7089ec
+built at `THREADS=6 ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4
+SIGNOFF_THREADS=8`, with ECO fixes up to commit 1d1bd6b pulled in ahead of
+the ECO stage (no earlier stage's inputs changed), Liberty models of
+6c02405, and `make signoff` on a copy of its build folder. Run 011's figures
+are those of release 1.1. The pictures above are still those of run 012.
 
-| target | specification | run 012 | run 011 (release 1.1) | status |
+| target | specification | run 015 | run 011 (release 1.1) | status |
 |---|---|---|---|---|
-| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | -0.948 ns (31 endpoints, drain buffer to `st_data`) | +0.183 ns | **missed** |
-| hold, every corner and mode | slack >= 0 | +0.055 ns (fast) | +0.026 ns (fast) | met |
-| routed setup slack, `stall` group | >= 0 at slow | +1.139 ns, 32 endpoints (`checks/path_groups`) | +1.147 ns, 22 | met |
-| routed setup slack, `broadcast` group | >= 0 at slow | +4.878 ns, 144 endpoints | +4.638 ns | met |
-| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +0.785 / +2.673 ns, hold +0.400 / +0.226 ns (slow / fast), 37 gates | | met |
+| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.215 ns | +0.183 ns | met |
+| hold, every corner and mode | slack >= 0 | +0.047 ns (fast) | +0.026 ns (fast) | met |
+| routed setup slack, `stall` group | >= 0 at slow | +0.293 ns, 32 endpoints (`checks/path_groups`) | +1.147 ns, 22 | met |
+| routed setup slack, `broadcast` group | >= 0 at slow | +4.113 ns, 144 endpoints | +4.638 ns | met |
+| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +0.293 / +2.588 ns, hold +0.254 ns (fast), 37 gates | | met |
 | strip period (`bench_strip_cycles`) | under 4,400 cycles, design target 4,350 | 4,321 | 4,321 | met |
 | stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,512, bit-exact | 43,512 | met |
-| cells | 31,000 planned, 62,000 ceiling | 30,860 after synthesis | 32,651 | met |
+| cells | 31,000 planned, 62,000 ceiling | 30,633 after synthesis | 32,651 | met |
 | outline | 1.6:1, long edges north and south | 1,962.24 x 1,226.40 um, frozen | same | met |
-| static IR drop | 3% per rail | 0.16% VDD, 0.15% VSS | 0.21% VDD, 0.15% VSS | met |
-| slew and capacitance | Liberty limits | 2 slew, 11 capacitance pins over at slow | 0 pins over | **missed** |
-| port-register skew | 0.5 ns | 0.691 ns at slow (one register) | 0.411 ns | **missed** |
+| static IR drop | 3% per rail | 0.148% | 0.21% VDD, 0.15% VSS | met |
+| slew and capacitance | Liberty limits | 1 capacitance pin over at slow (301.7 of 300 fF) | 0 pins over | **missed** |
+| clock slew | 150 ps | 154.6 ps at typical, one clock pin | passed | **missed** |
+| port-register skew | 0.5 ns | 0.727 ns at slow (`u_dma.st_last_reg`) | 0.411 ns | **missed** |
 | DRC | no marker | 0 markers | 0 markers | met |
 | LVS | clean | clean | clean | met |
-| power (typical corner, workload), goal | at most 50 mW | 41.91 mW (estimate) | 62.62 mW | met |
+| power (typical corner, workload), goal | at most 50 mW | 41.35 mW (estimate) | 62.62 mW | met |
 
 ## Status
 
 Release 1.2 is not signed off. Clock gating by load enable (37 gates in
 place of 14, see the specification's Clock gating section) takes the
-workload's power from 62.62 to 41.91 mW, under the 50 mW goal, with the
-bench bit-exact and unchanged. Run 012's sign-off gives **SIGNOFF FAIL** on
-setup (-0.948 ns at slow on the drain buffer's read path), slew and
-capacitance at bank A's R macro pins, port-register skew (0.691 ns) and the
-Liberty models, which were rebuilt and committed after the run. The setup,
-electrical and skew misses stand in `signoff/pending` with their cause: the drain buffer's
-registers were placed along the north strip above bank A, 1.2 mm across,
-instead of in the middle channel. The verdict was `SIGNOFF FAIL sce (not signed
-off): 26 passed; failed: slack, clocks, electrical, rebuilt, record; not
-applicable: frozen, levels, faults`; `record` fails because
-`runs/signoff.csv` still holds release 1.1's figures, which this design
-changes by intent (power, cells, wire length) and misses (setup), and stands in `signoff/pending` too. The power
-goal, hold, DRC, LVS, IR drop, bench, coverage, mutants, equivalence and
-crossings pass, and so does every own check (scan shift, reset, floorplan
-targets on six databases, path groups, standalone SDC, Liberty models
-against the block at both corners, LEF abstract).
+workload's power from 62.62 to 41.35 mW (run 015), under the 50 mW goal,
+with the bench bit-exact and unchanged. Run 015's sign-off gives
+`SIGNOFF FAIL sce (not signed off): 28 passed; failed: clocks; open:
+electrical, record; not applicable: frozen, levels, faults`. Setup (+0.215
+ns) and hold (+0.047 ns) now pass. `clocks` fails at one register,
+`u_dma.st_last_reg`, a port register that the ECO's useful skew delayed
+(port skew 0.727 ns, clock slew 154.6 ps at typical); the flow of commit
+6ff5388 leaves port registers out of the useful skew and has not been run.
+One capacitance pin stays 1.7 fF over at slow; the flow of bc4465c repeats
+the ECO's last round on such a miss and has not been run. `record` stays
+open because `runs/signoff.csv` holds release 1.1's figures. Every own check
+passes. The open items stand in `signoff/pending` with their cause.
 
-Run 012 was built in the session's build folder, not from a fresh clone; a
-fresh-clone run (run 013) reproduced its routed database byte for byte and
-was stopped in the ECO. The last signed-off release is 1.1 (commit d702dea,
-run 011, SIGNOFF PASS, 62.62 mW); release 1.0 (88ed98d, run 010) was not
-signed off.
+The last signed-off release is 1.1 (commit d702dea, run 011, SIGNOFF PASS,
+62.62 mW); release 1.0 (88ed98d, run 010) was not signed off.
 
 ## Tools
 
