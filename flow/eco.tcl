@@ -370,43 +370,69 @@ set after [timing_figures]
 # round 3: what the second round's new routes left
 # Repair after the second round still works on estimates for the nets it changes. Where the extraction of its result
 # shows setup, slew or capacitance misses, setup and the electrical limits are repaired once more on it, and routed
-# the same way; hold is repaired too where a register's clock was delayed. The round runs a second time where its own
-# new routes leave a miss: in run 015 one gate that the round had not touched came out 5 fF over its limit
+# the same way; hold is repaired too where a register's clock was delayed. The round runs again, up to three passes,
+# where its own new routes leave a miss: in run 015 one gate that the round had not touched came out 5 fF over its
+# limit
+# OpenSTA's violator list and count (report_check_types -violators, max_capacitance_violation_count) left out
+# place9041/X at 0.30047 pF against its limit of 0.3 in run 015, which its report of the worst pin showed and sign-off
+# counted; with every capacitance 2% higher, the list named it. So the extraction also writes a slow SPEF with 2% more
+# capacitance, and a session of its own lists the slew and capacitance misses on it: the pins within about 2% of a
+# limit, which the round takes as misses
+set near_script [file join [file dirname [info script]] near_limits.tcl]
+proc near_limit_pins {} {
+  set ::env(NEAR_DB) $::build/eco.odb
+  set ::env(NEAR_SPEF) $::build/eco_after_slow_margin.spef
+  set ::env(NEAR_REPORT) $::reports/eco_near_limits.txt
+  exec openroad -no_init -no_splash -exit $::near_script > $::build/logs/eco_near_limits.log 2>@1
+  set pins {}
+  set text [read [set file [open $::env(NEAR_REPORT)]]]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return $pins
+}
+# The repair evaluates a net on its own estimate, which can lie under the extraction, and then leaves it. So each
+# buffer that drives a net over its slew or capacitance limit on this extraction first gets the next size, whose
+# limits are higher
+proc fix_electrical {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} return
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::stronger_driver $master] && ![dict exists $::upsized [$inst getName]]} {
+    dict set ::upsized [$inst getName] "$master [dict get $::stronger_driver $master]"
+    replace_cell [get_cells [$inst getName]] [dict get $::stronger_driver $master]
+  } elseif {![dict exists $::stronger_driver $master] && [$iterm isOutputSignal] && ![dict exists $::upsized $name]
+            && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+    # a register or gate over its capacitance limit (u_bank_a.rdata_q[239] at 0.33 pF against 0.30 in run 015,
+    # whose cell the macro pin registers keep) gets a buffer beside it that takes its whole net
+    dict set ::upsized $name "buffered by sg13g2_buf_4"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name capbuf -net_name capbuf_net
+  }
+}
 set round_last {0 0 0}
 set last_passes 0
 set upsized {}
 set skewed {}
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   lassign $after setup_slow - - - - - - - slews capacitances
-  if {!($setup_slow < 0.02 || $slews > 0 || $capacitances > 0)} break
+  set near [near_limit_pins]
+  if {!($setup_slow < 0.02 || $slews > 0 || $capacitances > 0 || [llength $near] > 0)} break
   incr last_passes
   global_route -start_incremental
   set before_last [snapshot]
-  # The repair evaluates a net on its own estimate, which can lie under the extraction, and then leaves it. So each
-  # buffer that drives a net over its slew or capacitance limit on this extraction first gets the next size, whose
-  # limits are higher
+  # slew and capacitance misses of this extraction, first as OpenSTA lists them
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_round2.txt
   foreach text [split [read [set file [open $reports/eco_electrical_round2.txt]]] \n] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $text -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $stronger_driver $master] && ![dict exists $upsized [$inst getName]]} {
-      dict set upsized [$inst getName] "$master [dict get $stronger_driver $master]"
-      replace_cell [get_cells [$inst getName]] [dict get $stronger_driver $master]
-    } elseif {![dict exists $stronger_driver $master] && [$iterm isOutputSignal] && ![dict exists $upsized $name]
-              && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      # a register or gate over its capacitance limit (u_bank_a.rdata_q[239] at 0.33 pF against 0.30 in run 015,
-      # whose cell the macro pin registers keep) gets a buffer beside it that takes its whole net
-      dict set upsized $name "buffered by sg13g2_buf_4"
-      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -buffer_name capbuf -net_name capbuf_net
-    }
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $text -> name]} { fix_electrical $name }
   }
   close $file
+  # then the pins within 2% of a limit
+  foreach name $near { fix_electrical $name }
   # Useful skew: a register whose setup slack on this extraction is under 0.02 ns, and over -0.7 ns, gets a delay chain
   # ahead of its clock pin when the paths that it launches have the slack to give. u_select.replace_q failed by
   # 0.43 ns in run 015 with its clock 0.68 ns earlier than that of the registers that launch its path, and 1.33 ns
@@ -447,6 +473,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set after [timing_figures]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
+set near_after [near_limit_pins]
 file delete {*}[glob -nocomplain $build/eco_*.spef]
 
 set report [open $reports/eco.txt w]
@@ -457,6 +484,10 @@ foreach name {"setup WNS slow (ns)" "setup TNS slow (ns)" "hold WNS slow (ns)" "
   puts $report [format "%-34s %12s %12s" $name $old $new]
 }
 puts $report ""
+puts $report [format "%-34s %d" "pins within 2% of a limit" [llength $near_after]]
+foreach name $near_after {
+  puts $report "  $name"
+}
 puts $report [format "%-34s %+.3f / %+.3f" "port registers, earliest from mean" $early_before $early_after]
 puts $report [format "%-34s %+.3f / %+.3f" "port registers, latest from mean" $late_before $late_after]
 puts $report [format "%-34s %d" "clock buffers made stronger" [dict size $clock_resized]]
