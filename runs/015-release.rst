@@ -70,10 +70,16 @@ so that the make that wrote the ECO's stamp read the new list.
        clock slew and one capacitance pin)
      - the last round runs a second time on a miss (bc4465c); useful skew
        leaves the port registers alone (6ff5388)
-   * - 6 (11:54)
-     - started with 6ff5388 when the session's time was nearly out; it has
-       no result here
-     -
+   * - 6 (11:54, again at 12:32)
+     - the first start was ended by the end of a session and left no
+       result; started again from the same ``route.odb``, it completed in
+       3,274 s: setup +0.059 ns at slow on the ECO's extraction, hold
+       +0.050 ns at both corners, no slew or capacitance miss by OpenSTA's
+       count, port registers from -0.264 to +0.222 ns about their mean. Its
+       sign-off is in the next section but one
+     - the ECO's last round also takes pins within 2% of a slew or
+       capacitance limit as misses (c181b83); models rebuilt from this
+       start's views (66d4e5e)
 
 Sign-off of ECO start 4 (flow of c321a40, models not yet rebuilt)
 =================================================================
@@ -150,6 +156,32 @@ Both failures at ``u_dma.st_last_reg`` come from the useful skew of commit
 arrived 0.73 ns after the port registers' mean. Commit 6ff5388 leaves port
 registers out of the useful skew, and bc4465c repeats the ECO's last round
 where it leaves a capacitance miss; neither has been through a run.
+
+Sign-off of ECO start 6 (flow of 6ff5388, models of 6c02405)
+============================================================
+
+``make signoff`` in the clone, at the same thread counts and without
+``--record``: ``SIGNOFF FAIL sce (not signed off): 27 passed; failed:
+clocks, rebuilt; open: electrical, record; not applicable: frozen, levels,
+faults``.
+
+- ``clocks`` failed only on its pending row: port skew 0.377 ns at slow
+  (``u_stage.sample[7]``), 0.299 at typical, 0.278 at fast, clock slew
+  97.1 ps at typical, so nothing failed under the row.
+- ``rebuilt``: the committed models were those of ECO start 5; the
+  ``st_last`` clock-to-output and the ``st_ready`` constraints moved with
+  ``u_dma.st_last_reg``'s clock. The models were rebuilt from this start
+  (66d4e5e).
+- ``electrical``: one capacitance pin at slow, ``place9041/X`` (an
+  ``sg13g2_buf_1`` driving a 420 um wire to ``u_bank_a.din_q[224]``) at
+  300.3 fF against 300. The ECO's extraction gives the same 0.30047 pF, and
+  OpenSTA's report of the worst pin marks it VIOLATED, but its violator
+  list and its violation count leave it out, so the ECO took the round as
+  clean. With every capacitance 2% higher the list names it and one more
+  pin (``_44805_/X``, 295.8 fF), which is what commit c181b83 uses.
+- Setup +0.276 ns at slow (``st_ready`` to ``u_dma.st_last_reg``), hold
+  +0.047 ns at fast, power 41.30 mW, IR drop 0.148%, every own check
+  passed.
 
 Power
 =====

@@ -138,13 +138,13 @@ area is the standard-cell area.
      - 0 (router)
      -
    * - :doc:`015-release`
-     - b7089ec to 1d1bd6b (6ff5388 not run)
-     - fresh clone; routed, ECO (five starts), GDS, views, full sign-off on a
-       copy (SIGNOFF FAIL: port skew and clock slew at one register, one
-       capacitance pin)
-     - +0.215
+     - b7089ec to 6ff5388
+     - fresh clone; routed, ECO (six starts), GDS, views, full sign-off
+       (last: SIGNOFF FAIL on one capacitance pin at 300.3 of 300 fF, and
+       models and a pending row out of date)
+     - +0.276
      - 0
      - +0.047
      - 0
      - 0 (router), 0 (deck)
-     - 738,499
+     - 738,440
