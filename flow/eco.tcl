@@ -433,10 +433,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   close $file
   # then the pins within 2% of a limit
   foreach name $near { fix_electrical $name }
-  # Useful skew: a register whose setup slack on this extraction is under 0.02 ns, and over -0.7 ns, gets a delay chain
+  # Useful skew: a register whose setup slack on this extraction is under 0.02 ns, and over -1.0 ns, gets a delay chain
   # ahead of its clock pin when the paths that it launches have the slack to give. u_select.replace_q failed by
   # 0.43 ns in run 015 with its clock 0.68 ns earlier than that of the registers that launch its path, and 1.33 ns
-  # of slack after it. The hold that the chain costs its inputs is repaired in this round
+  # of slack after it. The hold that the chain costs its inputs is repaired in this round. Chains run to 12 buffers:
+  # in run 016 the same register failed by 0.647 ns, which needs 9, and the limit of 8 left it failing
   set port_cells [lmap clock_pin [port_registers 1] { get_full_name [get_cells -of_objects $clock_pin] }]
   set failing {}
   foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
@@ -447,7 +448,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D" || ![[[$iterm getInst] getMaster] isSequential]} continue
     set count [expr {int(ceil((0.08 - $slack) / $clock_delay_ns))}]
-    if {$count > 8} continue
+    if {$count > 12} continue
     set cell [get_cells -of_objects $pin]
     # a port register keeps its clock: a chain ahead of u_dma.st_last_reg, which drives st_last, put it 0.73 ns after
     # the port registers' mean at sign-off, against 0.5 (run 015)

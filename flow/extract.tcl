@@ -11,8 +11,10 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(EXTRACT_SPEF)_slow.spef
-# and a slow SPEF with 2% more capacitance, on which the ECO lists the pins near their slew and capacitance limits
-adjust_rc -cc_factor 1.02 -gndc_factor 1.02
-write_spef $::env(EXTRACT_SPEF)_slow_margin.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12 / 1.02}] -gndc_factor [expr {0.88 / 1.12 / 1.02}]
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $::env(EXTRACT_SPEF)_fast.spef
+# and, last, a slow SPEF with 2% more capacitance, on which the ECO lists the pins near their slew and capacitance
+# limits. Written between the two corners, it moved the fast corner's SPEF (fast setup at the ECO's start 1.862 ns
+# in run 015, 1.867 in run 016), and with it the ECO's hold repair
+adjust_rc -cc_factor [expr {1.12 * 1.02 / 0.88}] -gndc_factor [expr {1.12 * 1.02 / 0.88}]
+write_spef $::env(EXTRACT_SPEF)_slow_margin.spef
