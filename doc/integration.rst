@@ -176,11 +176,11 @@ Timing models
 
 The Liberty models are written from the routed block with mode func, one
 corner per session, so that each model carries only its own corner's delays.
-The mean clock arrival at the registers is 2.99 ns at the slow corner,
-1.86 ns at typical and 1.23 ns at fast (sign-off, run 011), and the models
-carry the insertion from 1.00 to 3.57 ns at slow; the port budgets count
-from the mean arrival at the port registers, which lie within 0.411 ns of
-it at slow (run 011). The LEF abstract carries no antenna
+The port budgets count from the mean clock arrival at the port registers:
+3.40 ns at the slow corner, 2.09 ns at typical and 1.37 ns at fast, and the
+port registers lie within 0.378 ns of it at slow (sign-off, run 017). The
+models of run 011 carried the insertion from 1.00 to 3.57 ns at slow; that
+range was not read again from the models of run 017. The LEF abstract carries no antenna
 values, so the top level protects the block's inputs with diodes of its own.
 
 A model's setup and hold are single values, while the edge that reaches an
@@ -216,8 +216,8 @@ and their layout from the kit's abstract and GDS, so every figure of the
 block's timing rests on the kit's SRAM models as given. The parasitics rest
 on the kit's nominal extraction rules with a spread of 12% in capacitance,
 not on corner-specific rules. The power figure is computed at the typical
-corner from the bench's workload and is an estimate: 41.35 mW with the
-clock gating (run 015), against 62.62 mW without (run 011). Because most
+corner from the bench's workload and is an estimate: 41.28 mW with the
+clock gating (run 017), against 62.62 mW without (run 011). Because most
 register groups are clocked only when they load, the block's power follows
 its traffic, and an idle or stalled engine is expected to draw less than the
 workload's figure (not measured).

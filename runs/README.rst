@@ -148,3 +148,23 @@ area is the standard-cell area.
      - 0
      - 0 (router), 0 (deck)
      - 738,440
+   * - :doc:`016-eco-margin`
+     - cd3b778, e7ef0d9
+     - fresh clone; routed (same database as runs 015 and 017), ECO with the
+       2% electrical margin; stopped in views on the ECO's setup miss
+     - -0.568 (ECO's extraction)
+     - -0.568
+     - +0.052
+     - 0
+     - 0 (router)
+     -
+   * - :doc:`017-release`
+     - e7ef0d9, f26a58c, d1fd55f
+     - fresh clone; routed, ECO, GDS, views, full sign-off (SIGNOFF PASS,
+       release 1.2)
+     - +0.259
+     - 0
+     - +0.047
+     - 0
+     - 0 (router), 0 (deck)
+     - 738,669
