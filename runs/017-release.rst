@@ -228,5 +228,7 @@ their idle cycles between strips allow.
 Release bars
 ============
 
-``signoff run signoff/sce.toml --release`` on the same build was still
-running when this record was written; its verdict is not part of it.
+``signoff run signoff/sce.toml --release -j 8 --out build/signoff-release``
+on the same build, with the recorded ``runs/signoff.csv``: ``SIGNOFF PASS
+sce: 31 passed; not applicable: frozen, levels, faults``, ``record`` 17 of
+17 items passed.

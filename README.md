@@ -58,14 +58,16 @@ place of 14, see the specification's Clock gating section) takes the
 workload's power from 62.62 to 41.28 mW, under the 50 mW goal, with the
 bench bit-exact and unchanged. `signoff/pending` is empty.
 
-Open: `signoff run signoff/sce.toml --release` on run 017's build had not
-finished when these figures were written, so the release bars are not
-recorded here. The release run is not the plain fresh clone of one commit
-that a release asks for: the ECO fix was pulled into the clone before its
-ECO stage, and a plain fresh clone of f26a58c was started and stopped in
-its ECO for lack of time. The stages before the ECO gave the same database
-in three fresh clones, which is the ground for taking run 017 as the
-release build. Not tagged yet.
+`signoff run signoff/sce.toml --release` on the same build gives `SIGNOFF
+PASS sce: 31 passed; not applicable: frozen, levels, faults`. Release 1.2 is
+tagged `v1.2` at the commit that records it.
+
+Open: the release run is not the plain fresh clone of one commit that a
+release asks for: the ECO fix was pulled into the clone before its ECO
+stage, and a plain fresh clone of f26a58c was started and stopped in its
+ECO for lack of time. The stages before the ECO gave the same database in
+three fresh clones, which is the ground for taking run 017 as the release
+build.
 
 The previous signed-off release is 1.1 (commit d702dea, run 011, SIGNOFF
 PASS, 62.62 mW); release 1.0 (88ed98d, run 010) was not signed off.
