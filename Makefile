@@ -36,7 +36,7 @@ B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 
-.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv picture picture-gates clean FORCE
+.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv ring-revision-equiv picture picture-gates clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -73,7 +73,7 @@ $(B)/pdn.odb: $(STAMPS)/pdn
 	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log > /dev/null
 
 $(STAMPS)/place: $(B)/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/pdn.odb,$(PLATFORM_DIR) $(PLACE_DENSITY) $(THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/place.tcl flow/layer_rc.tcl flow/regions.tcl flow/spares.tcl constraints/*.sdc $(B)/pdn.odb,$(PLATFORM_DIR) $(PLACE_DENSITY) $(THREADS) $(shell $(OPENROAD) -version))
 
 # the placement picture is drawn without a display
 $(B)/place.odb: $(STAMPS)/place
@@ -99,6 +99,10 @@ ci: test ci-place
 # equivalence of the drain buffer's one-hot head select with the read pointer it replaced
 dma-head-equiv:
 	tests/cases/dma_head/run
+
+# equivalence of the ring unit with its ID read from a constant or from the revision tie cells
+ring-revision-equiv:
+	tests/cases/ring_revision/run
 
 # the README's layout picture, from the routed database without fill
 picture: $(B)/eco.odb

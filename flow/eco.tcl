@@ -97,6 +97,7 @@ proc legalize_and_route {snapshot round} {
   if {[llength $cells]} {
     set_placement_padding -instances $cells -left 1 -right 1
   }
+  set saved_decaps [remove_decaps]
   # Where the rows around a new cell are full, it finds no site among locked neighbours (DPL-0036 on six cells in
   # the north strip, run 012). The unchanged cells within 30 um of a changed one are then freed and legalized with
   # it, and all of them only if that fails too; the nets of every cell that moves are routed again below. Freeing
@@ -141,6 +142,8 @@ proc legalize_and_route {snapshot round} {
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }
+  set restored [restore_decaps $saved_decaps $changed]
+  puts "$round: [llength $saved_decaps] decaps taken out, $restored put back"
   check_placement -verbose
   # the padding ends with the legalization, so that later antenna diodes may stand beside the new cells
   if {[llength $cells]} {
@@ -178,6 +181,7 @@ set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 source [file join [file dirname [info script]] vias.tcl]
+source [file join [file dirname [info script]] decaps.tcl]
 set route_args [list -save_guide_updates -verbose 1]
 
 # round 1: port register clocks
@@ -512,6 +516,13 @@ dict for {name figures} $skewed {
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
 puts $report [format "%-34s %d" "macro pin registers given back their cell" $pin_restored]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
+set decap_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_masters} {
+    incr decap_count
+  }
+}
+puts $report [format "%-34s %d" "decap cells" $decap_count]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
 puts $report [format "%-34s %d" "stage (s)" [expr {[clock seconds] - $started}]]

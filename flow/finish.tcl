@@ -7,10 +7,87 @@ read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # fill
-# plain fill cells only, since the decap cells break M1.b next to routed Metal1
+# plain fill cells only in the sites that the decaps left, since decaps placed after routing break M1.b next to routed
+# Metal1
 filler_placement sg13g2_fill_*
 global_connect
 check_placement -verbose
+
+# free site area
+# what the cells leave of the rows is shared between decaps and plain fill, and the fill is split into runs too narrow
+# for a sg13g2_decap_4 and wider runs, which are the diode reserves and the sites that the ECO's cells left
+source [file join [file dirname [info script]] decaps.tcl]
+source [file join [file dirname [info script]] regions.tcl]
+set spacers {}
+set narrow_fill 0
+set narrow_limit [[[ord::get_db] findMaster sg13g2_decap_4] getWidth]
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set spans {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  set box [$inst getBBox]
+  if {[string match sg13g2_fill_* $name] || $name in $decap_masters} {
+    dict incr spacers $name
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] $name]
+  } else {
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] cell]
+  }
+}
+dict for {y list} $spans {
+  set run {}
+  foreach span [concat [lsort -integer -index 0 $list] {{0 0 cell}}] {
+    lassign $span low high kind
+    if {$kind ne "cell"} {
+      lappend run $span
+      continue
+    }
+    set width [tcl::mathop::+ 0 {*}[lmap piece $run { expr {[lindex $piece 1] - [lindex $piece 0]} }]]
+    if {[llength $run] && $width < $narrow_limit} {
+      set narrow_fill [expr {$narrow_fill + double($width) * [[lindex [$block getRows] 0] getSite] getHeight]}]
+    }
+    set run {}
+  }
+}
+set spacer_area {}
+foreach name [dict keys $spacers] {
+  set master [[ord::get_db] findMaster $name]
+  dict set spacer_area $name [expr {double([$master getWidth]) * [$master getHeight] * [dict get $spacers $name]}]
+}
+set decap_area 0.0
+set fill_area 0.0
+dict for {name area} $spacer_area {
+  if {$name in $decap_masters} {
+    set decap_area [expr {$decap_area + $area}]
+  } else {
+    set fill_area [expr {$fill_area + $area}]
+  }
+}
+set free_area [expr {$decap_area + $fill_area}]
+
+# decap share by region
+set region_spacers {}
+set regions [logic_regions]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![string match sg13g2_fill_* $name] && $name ni $decap_masters} continue
+  set kind [expr {$name in $decap_masters ? "decap" : "fill"}]
+  set box [$inst getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  foreach {region bounds} $regions {
+    lassign $bounds x_low y_low x_high y_high
+    if {[$box xCenter] >= $x_low && [$box xCenter] < $x_high && [$box yCenter] >= $y_low && [$box yCenter] < $y_high} {
+      dict set region_spacers $region $kind [expr {([dict exists $region_spacers $region $kind] ? [dict get $region_spacers $region $kind] : 0) + $area}]
+      break
+    }
+  }
+}
+set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 
 # router's rule check
 drt::check_drc -output_file $reports/final_drc.rpt -marker_name final
@@ -21,15 +98,23 @@ set markers [[$block findMarkerCategory final] getMarkerCount]
 write_db $build/final.odb
 write_def $build/final.def
 
-set fill 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    incr fill
+set report [open $reports/finish.txt w]
+foreach name [lsort [dict keys $spacers]] {
+  puts $report [format "%-44s %d" "$name cells" [dict get $spacers $name]]
+}
+puts $report [format "%-44s %.0f" "row area (um2)" [expr {$row_area / $um2}]]
+puts $report [format "%-44s %.0f" "free site area (um2)" [expr {$free_area / $um2}]]
+puts $report [format "%-44s %.1f" "decaps, share of the free site area (%)" [expr {100.0 * $decap_area / $free_area}]]
+puts $report [format "%-44s %.1f" "fill in runs narrower than a decap (%)" [expr {100.0 * $narrow_fill / $free_area}]]
+puts $report [format "%-44s %.1f" "fill in wider runs (%)" [expr {100.0 * ($fill_area - $narrow_fill) / $free_area}]]
+foreach {region bounds} $regions {
+  set decap [expr {[dict exists $region_spacers $region decap] ? [dict get $region_spacers $region decap] : 0}]
+  set fill [expr {[dict exists $region_spacers $region fill] ? [dict get $region_spacers $region fill] : 0}]
+  if {$decap + $fill > 0} {
+    puts $report [format "%-44s %.1f" "decaps, share of the $region's free sites (%)" [expr {100.0 * $decap / ($decap + $fill)}]]
   }
 }
-set report [open $reports/finish.txt w]
-puts $report [format "%-34s %d" "fill cells" $fill]
-puts $report [format "%-34s %d" "router rule violations" $markers]
+puts $report [format "%-44s %d" "router rule violations" $markers]
 close $report
 
 # technology file

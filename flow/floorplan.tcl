@@ -13,6 +13,23 @@ link_design $::env(TOP)
 set block [ord::get_db_block]
 
 # tie cells
+# The ring's revision cells keep their instances and nets through the tie repair, since a metal-only revision
+# reconnects exactly these. The hold ends with the scan replacement below, because global_connect passes over a
+# dont_touch cell and would leave its supply pins open, and placement holds them again once the grid is connected
+proc hold_revision_cells {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_ring*u_revision_[0-9]} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    set output [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    [[$inst findITerm $output] getNet] setDoNotTouch 1
+    incr held
+  }
+  if {$held != 4} {
+    error "the netlist has $held revision cells, not 4"
+  }
+}
+hold_revision_cells
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

@@ -42,6 +42,9 @@ if {$::env(PLACE_STOP) eq "global"} {
   exit
 }
 
+source [file join [file dirname [info script]] regions.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
 # stall distribution
 # The stall register at the east end of the band reaches the clock gates of every register group and the enables of
 # all eight macros within one cycle. Each net of its fan-out cone that spans more than 300 um gets a designed tree:
@@ -238,14 +241,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
-set edges {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    regexp {u_(r|c0|c1|s)\\?\.u_macro$} [$inst getName] -> role
-    dict lappend edges $role [$inst getBBox]
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -255,24 +255,7 @@ set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
 # utilization by region
-# the strips, the band and the two halves of the channel between the columns are bounded by the macros' edges
-set column_a [lindex [dict get $edges r] 0]
-set column_b [lindex [dict get $edges r] 1]
-if {[$column_a xMin] > [$column_b xMin]} {
-  lassign [list $column_b $column_a] column_a column_b
-}
-set channel_west [$column_a xMax]
-set channel_east [$column_b xMin]
-set north [[lindex [dict get $edges r] 0] yMax]
-set upper [[lindex [dict get $edges c0] 0] yMin]
-set lower [[lindex [dict get $edges c1] 0] yMax]
-set south [[lindex [dict get $edges s] 0] yMin]
-set regions [list \
-  "north strip" [list [$core xMin] $north [$core xMax] [$core yMax]] \
-  "upper channel" [list $channel_west $upper $channel_east $north] \
-  "central band" [list [$core xMin] $lower [$core xMax] $upper] \
-  "lower channel" [list $channel_west $south $channel_east $lower] \
-  "south strip" [list [$core xMin] [$core yMin] [$core xMax] $south]]
+set regions [logic_regions]
 set region_cells {}
 set region_rows {}
 foreach {name box} $regions {
@@ -323,6 +306,8 @@ save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/
 set report [open $reports/place.txt w]
 puts $report [format "%-40s %d" "standard cells" $cells]
 puts $report [format "%-40s %d" "stall distribution buffers" $stall_buffers]
+puts $report [format "%-40s %d" "spare clusters" $spare_clusters]
+puts $report [format "%-40s %d" "spare cells" [expr {$spare_clusters * ([dict size $spare_ties] + [llength $spare_mix] / 3)}]]
 puts $report [format "%-40s %.0f" "standard cell area (um2)" $cell_area]
 puts $report [format "%-40s %.1f" "utilization outside macros (%)" [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 foreach {name box} $regions {

@@ -66,6 +66,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # (run 012 stopped there with GRT-0232 after a global route without overflow), which the detailed router resolves
 repair_antennas -iterations 5 -ratio_margin 50 -allow_congestion
 check_placement -verbose
+
+# decoupling cells (flow/decaps.tcl)
+source [file join [file dirname [info script]] decaps.tcl]
+set decaps [insert_decaps 3]
+check_placement -verbose
 global_connect
 
 source [file join [file dirname [info script]] vias.tcl]
@@ -96,4 +101,5 @@ set report [open $reports/route.txt w]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
 puts $report [format "%-34s %d" "antenna diodes" $diodes]
+puts $report [format "%-34s %d" "decap cells" $decaps]
 close $report

@@ -48,10 +48,16 @@ proc clock_source {net} {
 set domains {clk {} ring_clk {}}
 set sources {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
   set name [plain_name $inst]
+  # a spare flip-flop stays out of the chains, so that using it in a metal-only change leaves the chains as they are
+  if {[string match spare_*_flop $name]} {
+    incr spare_flops
+    continue
+  }
   if {[$inst findITerm SCD] eq "NULL"} {
     if {![dict exists $stage_names $name]} {
       error "$name is a plain flip-flop but no synchronizer stage"
@@ -295,6 +301,7 @@ foreach flops $chains {
 }
 puts $summary ""
 puts $summary [format "%-34s %d" "synchronizer stages left out" $plain]
+puts $summary [format "%-34s %d" "spare flip-flops left out" $spare_flops]
 puts $summary [format "%-34s %d" "lockup latches" 0]
 puts $summary [format "%-34s %d" "repeaters" $repeaters]
 puts $summary [format "%-34s %d" "buffers for the fanout limit" $fanout_buffers]

@@ -12,7 +12,7 @@ read_liberty -lib -overwrite $cell_lib
 read_liberty -lib -overwrite $sram_lib
 read_slang --top $top --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $top
-setattr -set keep 1 t:sg13g2_slgcp_1 t:RM_IHPSG13_*
+setattr -set keep 1 t:sg13g2_slgcp_1 t:sg13g2_tiehi t:sg13g2_tielo t:RM_IHPSG13_*
 
 # generic synthesis
 # the 23x23 products and 23-bit accumulators need Booth multipliers and Kogge-Stone carry chains to fit a cycle

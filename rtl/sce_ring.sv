@@ -20,7 +20,7 @@ module sce_ring (
 );
 
   localparam logic [7:0]  NODE_ADDRESS = 8'h5C;
-  localparam logic [15:0] IDENTIFIER = 16'h5CE1;
+  localparam logic [11:0] IDENTIFIER = 12'h5CE;
   localparam logic [6:0]  ADDRESS_ID = 7'd0;
   localparam logic [6:0]  ADDRESS_CTRL = 7'd1;
   localparam logic [6:0]  ADDRESS_STATUS = 7'd2;
@@ -57,6 +57,7 @@ module sce_ring (
   logic        crst_seen;
   logic        compute_running;
 
+  logic [3:0]  revision;
   logic        in_valid;
   logic [2:0]  byte_index;
   logic        address_match;
@@ -196,10 +197,18 @@ module sce_ring (
     end
   end
 
+  // revision cells
+  // Each bit of the revision is driven by a tie cell of its own, which synthesis cannot fold into the read logic. The
+  // flow places a cell of the other value beside each one, so a metal-only revision changes Metal1 and vias alone
+  sg13g2_tiehi u_revision_0 (.L_HI(revision[0]));
+  sg13g2_tielo u_revision_1 (.L_LO(revision[1]));
+  sg13g2_tielo u_revision_2 (.L_LO(revision[2]));
+  sg13g2_tielo u_revision_3 (.L_LO(revision[3]));
+
   // register read
   always_comb begin
     case (ring_out_data[6:0])
-      ADDRESS_ID:        read_value = IDENTIFIER;
+      ADDRESS_ID:        read_value = {IDENTIFIER, revision};
       ADDRESS_CTRL:      read_value = {15'd0, enable};
       ADDRESS_STATUS:    read_value = {crst, 11'd0, errors};
       ADDRESS_STRIPS:    read_value = strips;

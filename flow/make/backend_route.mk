@@ -31,7 +31,7 @@ gds: $(B)/final.gds
 power-sources: $(POWER_SOURCES)
 
 $(STAMPS)/route: $(B)/cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/cts.odb,$(TECH_LEF) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/route.tcl flow/vias.tcl flow/decaps.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/cts.odb,$(TECH_LEF) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/route.odb: $(STAMPS)/route
 	@mkdir -p $(LOGS) $(B)/reports
@@ -39,14 +39,14 @@ $(B)/route.odb: $(STAMPS)/route
 
 # the ECO round repairs the routed database on its own extracted parasitics at both corners
 $(STAMPS)/eco: $(B)/route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/clock_fanout.tcl flow/extract.tcl flow/near_limits.tcl flow/clock_report.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/eco.tcl flow/decaps.tcl flow/clock_fanout.tcl flow/extract.tcl flow/near_limits.tcl flow/clock_report.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(B)/reports
 	THREADS=$(ROUTE_THREADS) /usr/bin/time -f '%e s' -o $(LOGS)/eco.time $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
 
 $(STAMPS)/finish: $(B)/eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(B)/eco.odb,$(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(PLATFORM_DIR) $(FINISH_THREADS) $(shell $(OPENROAD) -version) $(shell $(KLAYOUT) -v))
+	$(call stamp,flow/finish.tcl flow/decaps.tcl flow/regions.tcl $(B)/eco.odb,$(CELL_LEF) $(SRAM_LEF) $(CELL_GDS) $(SRAM_GDS) $(PLATFORM_DIR) $(FINISH_THREADS) $(shell $(OPENROAD) -version) $(shell $(KLAYOUT) -v))
 
 $(B)/final.odb $(B)/final.def $(B)/final.gds &: $(STAMPS)/finish
 	@mkdir -p $(LOGS) $(B)/reports

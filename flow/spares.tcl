@@ -1,0 +1,105 @@
+# spare cells
+# A fix found after the masks are made can go out in metal alone where spare gates lie near the logic it changes. Each
+# logic region is cut into the fewest equal boxes whose half-width plus half-height stays within 142 um, and a cluster
+# stands at the centre of each box, so every cell lies within 150 um (Manhattan) of a cluster's centre with 8 um left
+# for the legalization. Every input is tied, and the gates, the tie cells and their nets are dont_touch. The flip-flop
+# is left free, since the clock tree must connect it (a dont_touch sink stops the tree builder with ODB-0370), and it
+# stays out of the scan chains
+set spare_reach [ord::microns_to_dbu 142]
+
+# cluster mix, with the tie net of each input
+set spare_mix {
+  nand2 sg13g2_nand2_1 {A low_a B low_a}
+  nor2  sg13g2_nor2_1  {A low_a B low_a}
+  inv_a sg13g2_inv_1   {A low_a}
+  inv_b sg13g2_inv_1   {A low_a}
+  buf   sg13g2_buf_2   {A low_a}
+  mux2  sg13g2_mux2_1  {A0 low_b A1 low_b S low_b}
+  xor2  sg13g2_xor2_1  {A low_b B low_b}
+  flop  sg13g2_sdfrbpq_1 {D low_b SCD low_b SCE high RESET_B high}
+}
+set spare_ties {low_a {sg13g2_tielo L_LO} low_b {sg13g2_tielo L_LO} high {sg13g2_tiehi L_HI}}
+
+proc spare_cell {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc spare_cluster {index x y} {
+  set block [ord::get_db_block]
+  set nets {}
+  dict for {tie cell} $::spare_ties {
+    lassign $cell master output
+    set inst [spare_cell spare_${index}_tie_$tie $master $x $y]
+    set net [odb::dbNet_create $block spare_${index}_$tie]
+    [$inst findITerm $output] connect $net
+    dict set nets $tie $net
+  }
+  foreach {role master inputs} $::spare_mix {
+    set inst [spare_cell spare_${index}_$role $master $x $y]
+    foreach {pin tie} $inputs {
+      [$inst findITerm $pin] connect [dict get $nets $tie]
+    }
+    if {[$inst findITerm CLK] ne "NULL"} {
+      [$inst findITerm CLK] connect [[$block findBTerm clk] getNet]
+    }
+  }
+}
+
+set spare_clusters 0
+foreach {name box} [logic_regions] {
+  lassign $box x_low y_low x_high y_high
+  set width [expr {$x_high - $x_low}]
+  set height [expr {$y_high - $y_low}]
+  set best {}
+  for {set rows 1} {$rows <= 8} {incr rows} {
+    set room [expr {$spare_reach - $height / (2.0 * $rows)}]
+    if {$room <= 0} continue
+    set columns [expr {int(ceil($width / (2.0 * $room)))}]
+    if {$best eq "" || $rows * $columns < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $rows $columns]
+    }
+  }
+  lassign $best rows columns
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x_low + int(($column + 0.5) * $width / $columns)}]
+      set y [expr {$y_low + int(($row + 0.5) * $height / $rows)}]
+      spare_cluster $spare_clusters $x $y
+      incr spare_clusters
+    }
+  }
+}
+
+# revision partners
+# each revision cell gets a tie cell of the other value beside it, unused, to which a metal-only revision moves its net
+set revision_partners 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_ring\\?\.u_revision_([0-9])$} [$inst getName] -> bit]} continue
+  set other [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+  lassign [$inst getLocation] x y
+  spare_cell revision_spare_$bit $other [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr revision_partners
+}
+if {$revision_partners != 4} {
+  error "$revision_partners revision cells found, not 4"
+}
+
+# dont_touch
+# global_connect passes over a dont_touch cell, so the supplies are connected first
+global_connect
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_*_flop $name]} continue
+  if {[string match spare_* $name] || [string match revision_spare_* $name] || [regexp {^u_ring\\?\.u_revision_[0-9]$} $name]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
