@@ -200,6 +200,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # detailed placement
 detailed_placement
+pair_revision_cells
 check_placement -verbose
 global_connect
 check_power_grid -net VDD

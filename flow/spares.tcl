@@ -103,3 +103,70 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# revision pairs
+# After legalization each revision cell and its partner are moved together into the nearest free run of their joint
+# width in the ten rows on either side, with the partner abutting the cell, so that a revision moves its net over
+# one cell boundary. Both then stand FIRM, as do the spare cells, which keeps later legalizations from moving them
+proc pair_revision_cells {} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pairs {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_ring\\?\.u_revision_([0-9])$} [$inst getName] -> bit]} {
+      dict set pairs $inst [$block findInst revision_spare_$bit]
+    }
+  }
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $pairs $inst] || $inst in [dict values $pairs]} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  dict for {cell partner} $pairs {
+    set width [expr {[[$cell getMaster] getWidth] + [[$partner getMaster] getWidth]}]
+    lassign [$cell getLocation] cell_x cell_y
+    set best {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [$box yMin]
+      if {abs($y - $cell_y) > 10 * $row_height} continue
+      set occupied [lsort -integer -index 0 [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]]
+      lappend occupied [list [$box xMax] [$box xMax]]
+      set cursor [$box xMin]
+      foreach span $occupied {
+        lassign $span low high
+        set gap_end [expr {min($low, [$box xMax])}]
+        if {$gap_end - $cursor >= $width} {
+          set x [expr {min(max($cell_x, $cursor), $gap_end - $width)}]
+          set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+          if {$x < $cursor} {
+            incr x $site
+          }
+          set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+          if {$x + $width <= $gap_end && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $x $y [$row getOrient]]
+          }
+        }
+        set cursor [expr {max($cursor, $high)}]
+      }
+    }
+    if {$best eq ""} {
+      error "no free run of [ord::dbu_to_microns $width] um near [$cell getName]"
+    }
+    lassign $best - x y orient
+    foreach inst [list $cell $partner] {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+    dict lappend spans $y [list [lindex $best 1] $x]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
