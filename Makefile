@@ -36,7 +36,7 @@ B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 
-.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv ring-revision-equiv picture picture-gates clean FORCE
+.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv ring-revision-equiv spare-reach nba-order picture picture-gates clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -103,6 +103,14 @@ dma-head-equiv:
 # equivalence of the ring unit with its ID read from a constant or from the revision tie cells
 ring-revision-equiv:
 	tests/cases/ring_revision/run
+
+# the reach check of the spare clusters, seen to fail on a copy of the final database without one cluster
+spare-reach:
+	tests/cases/spare_reach/run
+
+# the nonblocking-assignment order that Verilator 5.032 gets wrong in the window unit, under each Verilator given
+nba-order:
+	tests/cases/nba_order/run $(VERILATORS)
 
 # the README's layout picture, from the routed database without fill
 picture: $(B)/eco.odb

@@ -343,3 +343,127 @@ the select at 0 and failed 10 of the bench's 12 runs. The select is therefore on
 free-running clock with an enable. The other gated registers are reset in
 hardware, but in simulation they start from the bench's random initial
 values, and the bench passes with them.
+
+Revision field
+==============
+
+The revision cells that now drive bits 3:0 of ID (see the specification's
+Revision field and RTL freeze sections) were reviewed against the
+specification and the change alone. The review read ``rtl/sce_ring.sv``
+before and after, the tie handling in ``flow/synth.tcl``,
+``flow/floorplan.tcl``, ``flow/spares.tcl`` and ``flow/scan.tcl``, the
+synthesized netlist of the change, and the bench's ID checks, and worked
+the cases below. Two faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - R1
+     - The floorplan's tie repair, run on the synthesized netlist with the
+       flow's settings before the revision cells were held, deleted
+       ``u_ring.u_revision_0`` to ``_3`` and their nets and drove each
+       load from a new tie cell named after it (bit 0: ``_41046__1682``
+       on net ``net1681``, into ``_41046_/A1``). The cells that a metal
+       revision reconnects were gone before placement.
+     - serious
+     - The floorplan holds the four cells and their nets dont_touch across
+       the tie repair, and stops if it finds another number of them.
+     - the same tie repair with the four cells dont_touch keeps each cell
+       on its own net into its load (a run on the netlist, not a committed
+       test)
+   * - R2
+     - The specification names the partner of bit N
+       ``u_ring.u_revision_N_spare``, while ``flow/spares.tcl`` creates it
+       as ``revision_spare_N``. A metal revision that looks the partner up
+       by the specification's name finds nothing.
+     - minor
+     - The specification now gives the flow's name, ``revision_spare_N``.
+     - ``checks/floorplan_targets`` looks the partners up by that name
+
+Cases worked without a fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 36 20
+
+   * - id
+     - case
+     - result
+     - covered by
+   * - R3
+     - ID read after a ring reset, after a compute reset and at any time
+       between
+     - ID holds no register, so it reads 0x5CE1 from the first packet on
+     - ``make ring-revision-equiv``, bench run ``reset_ring``
+   * - R4
+     - A read of ID through the ring, bytes 2 and 3 replaced from
+       ``read_value``
+     - byte 2 is 0x5C from the identifier alone, and byte 3 is 0xE
+       followed by the revision, taken into ``read_low`` at byte 1 as
+       before
+     - ``make ring-revision-equiv``
+   * - R5
+     - Synthesis of the change
+     - the four cells keep their names in the flat netlist, and each drives
+       input A1 of an ``sg13g2_a22oi_1`` of the read multiplexer, so no
+       bit is folded
+     - ``build/sce/synth.v`` of the change
+   * - R6
+     - Scan stitching, which deletes the tie cells on the nets of the
+       ``scan_out`` port buffers
+     - the revision nets drive no port buffer, and the tie cells hold no
+       state, so the chains are as before
+     - ``flow/scan.tcl`` read
+   * - R7
+     - The bench's ID checks (``ID_VALUE`` 0x5CE1 after reset, after a
+       ring reset and after a write)
+     - the bench passed 16 of 16 items on the change, in 34 s
+     - ``signoff run signoff/sce.toml --only bench``
+   * - R8
+     - The ``rtl`` check of the final netlist against the RTL
+     - the kit's tie cells in the RTL need no model there, and the
+       revision bits are the same constants in both, so the check sees no
+       new point
+     - not run, since no final netlist of the change has been built
+
+The equivalence proof ``make ring-revision-equiv``
+(``tests/cases/ring_revision``) drives the ring unit before and after the
+change from the same inputs, with both clocks free. ``ring_rst_n`` is held
+low to the first ``ring_clk`` edge and ``rst_n`` to the first ``clk`` edge,
+and both resets are free afterwards. It asserts that ``ring_out_data``,
+``run`` and, from the first ``ring_clk`` edge, ``ring_out_valid`` agree at
+every step, and that every register of the two copies agrees, the stages of
+all five synchronizers included. The tie cells are modelled by their
+constant outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine
+     - result
+     - time
+   * - proof
+     - k-induction, yices 2.7.0, depth 20
+     - PASS
+     - 1 s
+   * - cover (an ID read replacing byte 2, a snapshot captured in
+       ``ring_clk``)
+     - yices, depth 48
+     - both reached, at steps 7 and 8
+     - under 1 s
+   * - proof on a copy whose bit 1 is driven by sg13g2_tiehi
+     - k-induction, depth 20
+     - FAIL at step 9, on ``read_low``
+     - 1 s
+
+Not reviewed: the placement of the partners, which no run of the flow on
+the change has yet shown, a metal revision carried out on a routed
+database, and the coverage, mutants and gate-level runs, which were not run
+again on the change.

@@ -318,7 +318,7 @@ least one idle cycle between packets.
      - ID
      - read
      - 0x5CE1
-     - 15:0 identifier
+     - 15:4 identifier 0x5CE, 3:0 revision (1 in this version)
    * - 1
      - CTRL
      - read, write

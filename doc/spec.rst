@@ -470,7 +470,7 @@ not return.
      - ID
      - read
      - 0x5CE1
-     - identifier
+     - bits 15:4 identifier 0x5CE, bits 3:0 revision (see Revision field)
    * - 1
      - CTRL
      - read, write
@@ -520,6 +520,49 @@ STATUS, adds the strip count to STRIPS and takes LAST_DISP when the snapshot
 says that a block has finished. Each side's handshake register is reset with
 its own domain, and the protocol recovers from a reset of either side with at
 most one repeated snapshot, which carries no new events.
+
+Revision field
+--------------
+
+Bits 3:0 of ID give the revision of the chip's masks and read 1 in this
+version. Each bit is driven by a tie cell of its own in ``sce_ring``, which
+synthesis keeps as an instance, so the value is not folded into the read
+logic and can be changed in metal alone.
+
+.. list-table:: Revision cells
+   :header-rows: 1
+
+   * - bit
+     - instance
+     - cell
+     - value
+   * - 0
+     - ``u_ring.u_revision_0``
+     - sg13g2_tiehi
+     - 1
+   * - 1
+     - ``u_ring.u_revision_1``
+     - sg13g2_tielo
+     - 0
+   * - 2
+     - ``u_ring.u_revision_2``
+     - sg13g2_tielo
+     - 0
+   * - 3
+     - ``u_ring.u_revision_3``
+     - sg13g2_tielo
+     - 0
+
+The revision cells are placed with the ring logic that reads them. The
+floorplan holds them and their nets through the tie repair, which would
+otherwise replace each one with a new tie cell named after its load. After
+global placement the flow puts a tie cell of the other value next to each
+revision cell (``revision_spare_N`` for bit N), unused, and marks
+the revision cells, their nets and the partners dont_touch.
+
+A bit is changed by moving its net from the output of its revision cell to
+the output of the partner beside it. Only Metal1 and the vias to it change.
+No cell is added, moved or resized, and every other net stays as routed.
 
 Clocks and resets
 =================
@@ -706,7 +749,9 @@ Test
 
 Register groups are clocked through ``sce_clock_gate`` cells
 (sg13g2_slgcp_1), whose test enable is ``scan_en``. Every flip-flop is scanned
-except synchronizer stages. The ``clk`` domain has eight chains and
+except synchronizer stages and the spare flip-flops (see Spare cells), which
+stay out of the chains so that a metal-only change that uses one leaves the
+chains as they are. The ``clk`` domain has eight chains and
 ``ring_clk`` one, on ``scan_in[8:0]`` and ``scan_out[8:0]``, with chain 8 on
 ``ring_clk``. No chain ends on a synchronizer's first stage. Macro enables are
 held low while ``scan_en`` is high. ``scan_mode`` bypasses the reset
@@ -858,6 +903,115 @@ At the slow corner it is 1.9 to 2.0 ns against an input hold need of up to
 The write side keeps 8.33 - 2.0 - 0.6 - 0.25 = 5.5 ns for its registers and
 wires, and the read path gains the same 2.0 ns.
 
+Spare cells
+-----------
+
+Spare gates let a fix that is found after the masks are made go out in metal
+alone. They stand in clusters over the logic regions, which the flow creates
+after global placement and legalizes with the other cells. Each region is cut
+into the fewest equal boxes whose half-width plus half-height is at most
+142 um, and a cluster is placed at the centre of each box. Every standard
+cell therefore lies within 150 um (Manhattan) of a cluster's centre, with
+8 um left for the legalization of the cluster.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - region
+     - boxes (rows by columns)
+     - clusters
+   * - north strip
+     - 1 by 10
+     - 10
+   * - upper channel
+     - 3 by 3
+     - 9
+   * - central band
+     - 2 by 14
+     - 28
+   * - lower channel
+     - 3 by 3
+     - 9
+   * - south strip
+     - 1 by 10
+     - 10
+
+Each cluster holds 11 cells, named ``spare_K_ROLE`` for cluster K. The mix
+follows the fixes that are most likely in this design: a missed condition in
+a control path (a NAND, a NOR and inverters), a wrong select or a bypass (a
+multiplexer), a parity or compare fix (an XOR), a wire or hold repair (a
+buffer) and a missing pipeline or state bit (a scan flip-flop with reset).
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - role
+     - cell
+     - inputs tied to
+   * - ``nand2``
+     - sg13g2_nand2_1
+     - ``tie_low_a``
+   * - ``nor2``
+     - sg13g2_nor2_1
+     - ``tie_low_a``
+   * - ``inv_a``, ``inv_b``
+     - sg13g2_inv_1
+     - ``tie_low_a``
+   * - ``buf``
+     - sg13g2_buf_2
+     - ``tie_low_a``
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - ``tie_low_b``
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - ``tie_low_b``
+   * - ``flop``
+     - sg13g2_sdfrbpq_1
+     - D and SCD to ``tie_low_b``, SCE and RESET_B to ``tie_high``, CLK to
+       the ``clk`` tree
+   * - ``tie_low_a``, ``tie_low_b``
+     - sg13g2_tielo
+     - (7 loads each)
+   * - ``tie_high``
+     - sg13g2_tiehi
+     - (2 loads)
+
+The gates, the tie cells and the tie nets are dont_touch, so that no repair
+resizes, buffers or removes them. The flip-flop is left free, because the
+clock tree builder connects it to a leaf of the ungated ``clk`` tree and
+stops on a dont_touch sink (ODB-0370). With SCE high it loads the tied-low
+SCD, so it holds 0 from the first edge. The spare flip-flops are not stitched
+into the scan chains. ``checks/floorplan_targets`` measures the distance from
+every standard cell to the nearest cluster centre on every database from
+placement on, and ``tests/cases/spare_reach`` shows that it fails on a
+database with one cluster removed.
+
+Decoupling cells
+----------------
+
+The free sites are shared between decoupling cells (sg13g2_decap_8 and
+sg13g2_decap_4) and plain fill. The decaps are placed by the routing stage
+after the clock tree, the repair on global routes and the first antenna
+repair, and before detailed routing, so that the router sees their Metal1.
+Each free run of sites keeps 3 sites, the width of one antenna diode, at its
+west end for the diodes of later antenna repairs, and the rest takes decaps.
+They are FIRM, so the legalization of an antenna repair places around them.
+
+Each round of the ECO takes the decaps out before its legalization and puts
+back every decap whose sites stay free, leaving a site of space next to each
+new or resized cell, so that new cells take whatever sites they need. In the
+north strip, where the ECO's legalization has failed for want of sites
+(DPL-0036), the ECO's cells thus have the same sites as without decaps. The
+finishing stage fills what is left with plain fill (sg13g2_fill_1 and
+sg13g2_fill_2): the diode reserves that no diode took, the runs narrower than
+a sg13g2_decap_4 and the sites that the ECO's cells freed.
+
+The capacitance of each cell was simulated from the kit's transistor netlist
+(``sg13g2_stdcell.spice``) with its typical device models at 1.2 V and 25 C
+(``flow/decap_capacitance.py``, ngspice): 17.92 fF for sg13g2_decap_4 and
+35.47 fF for sg13g2_decap_8.
+
 Sizes and margins
 =================
 
@@ -939,3 +1093,11 @@ of the selection of the head. The three-bit read pointer was replaced by a
 one-hot read select of seven flip-flops (``read_entry``), one for each entry,
 which selects the head through one AND-OR level. The ports behave exactly as
 before, and the bench, coverage and mutants were run again on it.
+
+A fourth change was made after freeze, for metal-only revisions. ID was a
+constant, which synthesis folded into the ring's read logic, so the revision
+it carries could have been changed only with new base layers. Bits 3:0 of ID
+now come from four tie cells in ``sce_ring`` (see Revision field), and ID
+still reads 0x5CE1. The ring unit before and after the change was proved
+equal with ``make ring-revision-equiv`` (``tests/cases/ring_revision``), and
+the bench was run again on it.

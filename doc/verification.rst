@@ -134,3 +134,63 @@ readings: undefined register bits read as 0; a drain may not begin before at
 least 3,968 pixels of its strip have left; data on ``sc_``, ``st_`` and
 ``ring_out`` while valid is low is not checked; in a run of more than four
 ring bytes, bytes 2 and 3 are not checked.
+
+Simulators
+==========
+
+The sign-off runs the bench under Verilator 5.046, where all 12 runs pass.
+Two other simulators were tried on the RTL with the bench's workload run
+(``+test=workload``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulator
+     - result
+     - cause
+   * - Verilator 5.032 (Debian's package)
+     - 10 of 12 runs fail, the workload first at strip 1 pixel 896 (``sc_data``
+       0x2a against 0x32); ``history`` and ``ring`` pass
+     - a simulator fault, below
+   * - Icarus Verilog 13.0
+     - compiles neither the RTL nor the bench
+     - unsupported constructs, below
+
+Under Verilator 5.032 the first signal that differs from 5.046 is
+``u_window.right_column[16]``, the lower halo row, at the ``clk`` edge that
+ends a patch phase (36.70 us into the workload), with identical inputs: 5.046
+takes the macro's read byte (0x2b), as the language requires, and 5.032 keeps
+the shifted value (0x00). The fault is in the order in which 5.032 commits
+nonblocking assignments to one element of an unpacked array. In
+``sce_window``'s shift branch every element of ``right_column`` is assigned
+in a loop, and the patch then assigns element 16 again under ``patch_phase``.
+5.032 emits the commit of the later assignment ahead of the loop's, so the
+earlier assignment wins. The wrong halo byte changes the window's energy, the
+selector picks another displacement (``disp_dy`` 1 against -1 at 81.61 us)
+and the warp and output follow. No clock, clock gate or bench signal differs
+before that edge, so neither a race in the RTL nor one in the bench is the
+cause. ``tests/cases/nba_order/run`` holds the construct alone and prints
+``NBA ORDER PASS`` under 5.046 and ``NBA ORDER FAIL`` under 5.032; Icarus
+Verilog 13.0 passes it too. A copy of ``sce_window`` in which each element
+takes exactly one assignment passed all 12 runs under both versions; the RTL
+was left as it is, since the construct is legal and the fault is the
+simulator's.
+
+Icarus Verilog 13.0 (``iverilog -g2012``) stops on three constructs. The RTL
+uses unpacked array parameters (``sce_weight.sv`` line 16, ``sce.sv`` lines 40
+to 45) and concurrent assertions (``sce_out.sv`` lines 62 and 63, which
+``-gno-assertions`` drops). The bench declares unpacked arrays with an
+initializer (``tb/sce_tb.sv`` lines 161 and 172), which Icarus rejects as a
+syntax error, so the bench would not compile there even with the RTL
+changed. The workload was therefore not run under Icarus. The four-state
+reset check runs under Icarus on the synthesized netlist instead.
+
+The bench shares one random state (``random_state``) among several
+``always @(posedge clk)`` blocks: the sample and load sources and the
+``sc_`` and ``st_`` sinks. The order in which a simulator runs those blocks
+is not defined, so each block's random sequence depends on the simulator. The
+workload run uses no randomness and is not affected, but the stall run's
+cycle count is: with the single-assignment ``sce_window`` it read 42,645 and
+45,855 cycles (seeds 1 and 2) under 5.032 against 43,512 and 46,572 under
+5.046. This is a weakness of the bench, which is locked, and the figures of
+the stall run hold for Verilator 5.046 only.

@@ -80,9 +80,12 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 `$PDK_ROOT`.
 
 The bench needs Verilator 5.046 (the one first on the machine's `PATH`).
-Under Verilator 5.032, Debian's package, release 1.1's RTL fails 10 of the
-bench's 12 runs, first at strip 1 pixel 896, and this RTL's workload run fails
-at the same pixel. The cause was not traced.
+Verilator 5.032, Debian's package, fails 10 of the bench's 12 runs, first at
+strip 1 pixel 896: it commits two nonblocking assignments to one element of
+an unpacked array (`u_window.right_column`) in the wrong order.
+`tests/cases/nba_order/run` shows the fault alone. Icarus Verilog 13.0
+compiles neither the RTL nor the bench (see the verification document's
+Simulators section).
 
 ## Use
 
