@@ -49,8 +49,9 @@ source [file join [file dirname [info script]] spares.tcl]
 # The stall register at the east end of the band reaches the clock gates of every register group and the enables of
 # all eight macros within one cycle. Each net of its fan-out cone that spans more than 300 um gets a designed tree:
 # its loads are gathered into clusters of up to 8 within 150 um, each driven by a sg13g2_buf_4 at its centre, and
-# the clusters hang on a trunk of sg13g2_buf_8 repeaters every 300 um from the driver towards the farthest cluster.
-# Generic repair would give these nets the small buffers that the estimates call for
+# the clusters hang on a trunk of sg13g2_buf_8 repeaters, one at the driver and then every 300 um towards the farthest
+# cluster. The cone is followed through eight levels of gates. Generic repair would give these nets the small buffers
+# that the estimates call for
 proc stall_cone {register depth} {
   set nets {}
   set frontier [list [[$register findITerm Q] getNet]]
@@ -86,10 +87,28 @@ proc new_buffer {master name x y input} {
   return $output
 }
 
+# Timing-driven global placement leaves buffers of its own (place*) on the stall's nets, and a net's far loads can
+# lie behind one that stands next to the driver. The distribution then took the buffer for a single near load: in
+# release 1.2 a sg13g2_buf_1 beside a cluster's leaf in bank B's half of the band drove bank A's hold logic 1.26 mm
+# away, and that path set the stall group's slack. Those buffers are removed first, so that the designed trees see
+# the loads themselves
+set placer_buffers {}
+foreach net [stall_cone [$block findInst u_out.stall_reg] 20] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  if {[string match place* [$driver getName]] && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    lappend placer_buffers [$driver getName]
+  }
+}
+if {[llength $placer_buffers]} {
+  remove_buffers {*}[lsort -unique $placer_buffers]
+}
+
 set stall_buffers 0
 set reach [ord::microns_to_dbu 150]
 set step [ord::microns_to_dbu 300]
-foreach net [stall_cone [$block findInst u_out.stall_reg] 4] {
+foreach net [stall_cone [$block findInst u_out.stall_reg] 8] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   lassign [$driver getAvgXY] - driver_x driver_y
@@ -140,8 +159,11 @@ foreach net [stall_cone [$block findInst u_out.stall_reg] 4] {
   set run_x [expr {$far_x - $driver_x}]
   set run_y [expr {$far_y - $driver_y}]
   set length [expr {abs($run_x) + abs($run_y)}]
-  set taps [list [list $driver_x $driver_y $net]]
-  set tap_net $net
+  # the trunk starts with a repeater at the driver, so that a small gate drives one input instead of the first
+  # 300 um and the nearest clusters
+  set tap_net [new_buffer sg13g2_buf_8 stall_trunk_$stall_buffers $driver_x $driver_y $net]
+  incr stall_buffers
+  set taps [list [list $driver_x $driver_y $tap_net]]
   set along_x [expr {abs($run_x) >= abs($run_y)}]
   for {set along $step} {$along < $length} {incr along $step} {
     set first [expr {$along_x ? abs($run_x) : abs($run_y)}]
@@ -306,6 +328,7 @@ save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/
 # summary
 set report [open $reports/place.txt w]
 puts $report [format "%-40s %d" "standard cells" $cells]
+puts $report [format "%-40s %d" "placement buffers removed from the stall" [llength [lsort -unique $placer_buffers]]]
 puts $report [format "%-40s %d" "stall distribution buffers" $stall_buffers]
 puts $report [format "%-40s %d" "spare clusters" $spare_clusters]
 puts $report [format "%-40s %d" "spare cells" [expr {$spare_clusters * ([dict size $spare_ties] + [llength $spare_mix] / 3)}]]
