@@ -151,6 +151,46 @@ functional mode both are held low. The clock gates take ``scan_en`` as their
 test enable, the macro enables are held low while ``scan_en`` is high, and
 ``scan_mode`` bypasses the reset synchronizers from the reset pins.
 
+Metal-only changes
+==================
+
+The base layers of this release are prepared for a revision in metal alone:
+the revision field of ID, spare cells near every part of the logic, and
+decaps in the free sites. A metal-only change may rewire Metal1 to
+TopMetal1 and their vias, and keeps every cell, its place and the fill as
+they are.
+
+Revision field
+--------------
+
+Bits 3:0 of ID (ring register 0) hold the revision, 1 in this release, so
+ID reads 0x5CE1. Software tells a metal-only revision from this one by those
+bits. Each bit is driven by a tie cell of its own, ``u_ring.u_revision_0``
+(sg13g2_tiehi) and ``u_ring.u_revision_1`` to ``_3`` (sg13g2_tielo), and
+each abuts a tie cell of the other value, ``revision_spare_0`` to ``_3``,
+whose output is unused. A bit is changed by moving its net from the output
+of its revision cell to that of its partner, one cell width away.
+REVISION_CELLS_PLACE
+
+Spare cells
+-----------
+
+SPARE_FIGURES Their positions, mix and ties are given in the specification's
+Spare cells section, and ``spare_K_ROLE`` names each cell. A fix uses the
+nearest cluster. Its gates' inputs are moved from the tie nets to the logic's
+nets and their outputs wired to the loads, and the old driver's connection to
+those loads is cut. To use the flip-flop, which already hangs on a leaf of
+the ungated ``clk`` tree, its SCE pin is moved from ``tie_high`` to a
+tie-low net and its RESET_B to the compute reset of the registers it joins.
+The spare flip-flops are in no scan chain, so a change that uses one leaves
+the chains as they are, and the flip-flop it adds is not scanned. The tie
+cells can serve as constants of a fix, each within the fanout limit of 8.
+
+Decoupling cells
+----------------
+
+DECAP_FIGURES
+
 Parasitics and constraints
 ==========================
 

@@ -888,10 +888,13 @@ The farthest endpoint, bank A's S macro, is about 2.3 mm of wire from the
 register. With a repeater every 300 um (about 0.2 ns each) and three gates of
 bank logic (about 0.5 ns), the path takes about 2.1 ns of the 5.11 ns, so one
 stall register serves the whole block and no copy per region is needed. The
-distribution is built after global placement: every net of the stall's
-fan-out cone that spans more than 300 um gets clusters of up to eight loads
-within 150 um, each driven by a sg13g2_buf_4, on a trunk of sg13g2_buf_8
-repeaters every 300 um from the driver towards the farthest cluster. On
+distribution is built after global placement. The buffers that the
+timing-driven global placement leaves on the stall's fan-out cone are
+removed first, because a net's far loads can lie behind one that stands next
+to its driver. Then every net of the cone, followed through eight levels of
+gates, that spans more than 300 um gets clusters of up to eight loads within
+150 um, each driven by a sg13g2_buf_4, on a trunk of sg13g2_buf_8 repeaters,
+one at the driver and then every 300 um towards the farthest cluster. On
 the routed layout of run 012 the ``stall`` group's 32 endpoints (24 gate
 enables and 8 A_MEN pins) meet setup at slow with 1.139 ns to spare
 (``checks/path_groups``, which lists the arrival at each), against 1.147 ns

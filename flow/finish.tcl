@@ -21,6 +21,7 @@ source [file join [file dirname [info script]] regions.tcl]
 set spacers {}
 set narrow_fill 0
 set narrow_limit [[[ord::get_db] findMaster sg13g2_decap_4] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_area 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -49,7 +50,7 @@ dict for {y list} $spans {
     }
     set width [tcl::mathop::+ 0 {*}[lmap piece $run { expr {[lindex $piece 1] - [lindex $piece 0]} }]]
     if {[llength $run] && $width < $narrow_limit} {
-      set narrow_fill [expr {$narrow_fill + double($width) * [[lindex [$block getRows] 0] getSite] getHeight]}]
+      set narrow_fill [expr {$narrow_fill + double($width) * $row_height}]
     }
     set run {}
   }
@@ -78,10 +79,12 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_fill_* $name] && $name ni $decap_masters} continue
   set kind [expr {$name in $decap_masters ? "decap" : "fill"}]
   set box [$inst getBBox]
-  set area [expr {double([$box dx]) * [$box dy]}]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach {region bounds} $regions {
     lassign $bounds x_low y_low x_high y_high
-    if {[$box xCenter] >= $x_low && [$box xCenter] < $x_high && [$box yCenter] >= $y_low && [$box yCenter] < $y_high} {
+    if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
       dict set region_spacers $region $kind [expr {([dict exists $region_spacers $region $kind] ? [dict get $region_spacers $region $kind] : 0) + $area}]
       break
     }
