@@ -463,7 +463,8 @@ constant outputs.
      - FAIL at step 9, on ``read_low``
      - 1 s
 
-Not reviewed: the placement of the partners, which no run of the flow on
-the change has yet shown, a metal revision carried out on a routed
-database, and the coverage, mutants and gate-level runs, which were not run
-again on the change.
+Not reviewed: a metal revision carried out on a routed database, and the
+gate-level runs, which no routed build of the change has reached. The
+partners' placement was seen later, on run 019's placed database, where each
+abuts its revision cell, and the coverage and mutants passed on the change
+in CI.

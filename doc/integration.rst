@@ -170,12 +170,17 @@ bits. Each bit is driven by a tie cell of its own, ``u_ring.u_revision_0``
 each abuts a tie cell of the other value, ``revision_spare_0`` to ``_3``,
 whose output is unused. A bit is changed by moving its net from the output
 of its revision cell to that of its partner, one cell width away.
-REVISION_CELLS_PLACE
+The four pairs stand at the west end of the central band, beside the ring
+logic, within 40 by 20 um of (35, 563) um, each revision cell with its
+partner abutting it on the east in the same row (run 019).
 
 Spare cells
 -----------
 
-SPARE_FIGURES Their positions, mix and ties are given in the specification's
+There are 66 clusters of 11 cells, 726 cells in all, or 1.85% of the
+other standard cells at the clock tree of run 019. Every standard cell lies
+within 150 um (Manhattan) of a cluster's centre (139.4 um at most in run
+019), measured by ``checks/floorplan_targets``. Their positions, mix and ties are given in the specification's
 Spare cells section, and ``spare_K_ROLE`` names each cell. A fix uses the
 nearest cluster. Its gates' inputs are moved from the tie nets to the logic's
 nets and their outputs wired to the loads, and the old driver's connection to
@@ -189,7 +194,16 @@ cells can serve as constants of a fix, each within the fanout limit of 8.
 Decoupling cells
 ----------------
 
-DECAP_FIGURES
+The free sites hold sg13g2_decap_8 and sg13g2_decap_4 cells between VDD and
+VSS, placed before detailed routing, and plain fill where no decap fits or a
+diode reserve was left (see the specification's Decoupling cells section).
+The cells give 35.47 and 17.92 fF each (ngspice, the kit's netlist and
+typical models, 1.2 V, 25 C). A trial placement of the decaps on the clock
+tree database of run 019 gave 21,105 cells and about 670 pF, some 2.8 times
+the 239 pF that the block switches in a cycle of the workload (41.28 mW,
+run 017); a routed build's figure is given in its run record. The chip's
+own decoupling must still cover the block's current steps, since the block's
+decaps hold only a few cycles' charge.
 
 Parasitics and constraints
 ==========================

@@ -168,3 +168,14 @@ area is the standard-cell area.
      - 0
      - 0 (router), 0 (deck)
      - 738,669
+   * - :doc:`019-eco-base`
+     - 4f56143, 8df57db
+     - candidate of 1.3 (revision cells, spares, decaps, stall distribution);
+       stopped in detailed routing, 1,000 router violations at its 12th
+       iteration
+     - +0.054 (clock tree)
+     - 0
+     - +0.050 (clock tree)
+     - 18 (allowed, five rounds)
+     - not finished
+     -

@@ -51,6 +51,23 @@ from that build. Run 011's figures are those of release 1.1.
 
 ## Status
 
+Release 1.3, which readies the base layers for a metal-only ECO, is built but
+not yet signed off. Its RTL takes ID bits 3:0, the revision, from four tie
+cells, each abutting an unused cell of the other value (proved equal to the
+old ring unit by `make ring-revision-equiv`); placement adds 66 clusters of
+11 spare cells within 150 um of every cell; routing places decaps in the
+free sites; and the stall distribution now sees through the global placer's
+buffers, which in 1.2 hid a 1.26 mm net from it. Its candidate build, run 019
+(`runs/019-eco-base.rst`), was stopped in detailed routing: its global
+placement crowds the mouths of the middle channel beside the R macros, its
+global route kept 18 overflows there, and the detailed router converged
+slowly (1,000 violations at iteration 12). The routing stage allows such a
+residue (`flow/route.tcl`), which breaks the rule of starting detailed
+routing without overflow, and is open. No 1.3 figure below exists yet; the
+models in `views/`, the pictures and `runs/signoff.csv` are still release
+1.2's. Under Verilator 5.032 the bench fails on a simulator fault, now
+traced (see Tools).
+
 Release 1.2 is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
 applicable: frozen, levels, faults, record`, with every own check passing
 (commit d1fd55f's flow and models). Clock gating by load enable (37 gates in
@@ -103,6 +120,10 @@ The test command, which CI runs:
 | `make update-models` | copies the built Liberty models to `views/`, where sign-off compares them with each build |
 | `make duty` | share of the workload's cycles in which each clock gate is open (`flow/enable_duty.py`) |
 | `make power-breakdown` | power by cell class and flip-flop power by unit from sign-off's per-instance table |
+| `make ring-revision-equiv` | formal equivalence of the ring unit with its ID from a constant or from the revision tie cells, and a broken copy that must fail (`sby`, `yices`) |
+| `make spare-reach` | the spare-cluster reach line of `checks/floorplan_targets`, seen to fail on a copy of the final database without cluster `spare_0` |
+| `make nba-order` | the nonblocking-assignment order that Verilator 5.032 gets wrong, under each Verilator in `VERILATORS` (default: the one on `PATH`) |
+| `make decap-capacitance` | capacitance of sg13g2_decap_4 and sg13g2_decap_8 from the kit's netlist and typical models (ngspice) |
 | `make dma-head-equiv` | formal equivalence of the DMA unit with its drain buffer head selected by the read pointer or by the one-hot select (`sby`, `yices`) |
 | `make picture`, `make picture-gates` | the two pictures in `runs/` from the routed database |
 
@@ -125,7 +146,7 @@ timing, LEF abstract).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, weight-table check, case generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases, formal equivalence cases, the spare-reach case and the Verilator 5.032 case |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `checks/` | the project's own checks beside sign-off |
