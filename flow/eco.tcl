@@ -161,7 +161,7 @@ proc legalize_and_route {snapshot round} {
       dict set touched [$net getName] $net
     }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion_$round.rpt
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
   set left_wired 0
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {

@@ -29,24 +29,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.0
 
 # global routing
-# Some placements keep a few gcells over capacity at the mouths of the channel beside the R macros (run 014's left 3
-# after 50 rip-up rounds and none after 63). Run 019's kept them however long the router worked: after 100 rounds 249
-# overflows were left, mostly on Metal5 over the macros, where its detours piled up, while five rounds, repeated by
-# the router each time it dropped the double spacing of a clock net there, left 17, none over 2, at the mouths. The
-# detailed router resolves so few, so the global route takes five rounds and allows them, as do the incremental
-# routes after it and in the ECO, and the stage stops above 50 and reports the figure
-utl::teeStringBegin
-global_route -congestion_iterations 5 -allow_congestion -verbose \
+# run 014's placement left 3 overflows after 50 rip-up rounds, at the mouths of the channel beside the R macros, and
+# none after 63. Run 019's, placed at a density of 0.70, kept overflows there however long the router worked, and
+# none were left after 100 rounds once placement spread the cells to 0.65
+global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/route_congestion.rpt
-set route_messages [utl::teeStringEnd]
-set totals [regexp -all -inline {\nTotal +\d+ +\d+ +[\d.]+% +\d+ / +\d+ / +(\d+)} $route_messages]
-if {![llength $totals]} {
-  error "no congestion total in the global route's report"
-}
-set global_overflow [lindex $totals end]
-if {$global_overflow > 50} {
-  error "global routing leaves $global_overflow overflows, listed in $reports/route_congestion.rpt"
-}
 
 # repair on global-route parasitics
 # Placement estimates missed the long nets that cross the macro columns on Metal5 (the DMA's write data to six
@@ -67,7 +54,7 @@ repair_timing -setup -setup_margin 0.1 -verbose
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
 
 report_worst_slack -max -digits 3 > $reports/route_repair_timing.txt
 report_worst_slack -min -digits 3 >> $reports/route_repair_timing.txt
@@ -112,7 +99,6 @@ foreach inst [$block getInsts] {
   }
 }
 set report [open $reports/route.txt w]
-puts $report [format "%-34s %d" "global route overflow" $global_overflow]
 puts $report [format "%-34s %d" "router violations" [drt::detailed_route_num_drvs]]
 puts $report [format "%-34s %d" "nets with antenna violations" $antennas]
 puts $report [format "%-34s %d" "antenna diodes" $diodes]
