@@ -216,8 +216,8 @@ overflows after 50 rounds. So neither change is the cause, and the mouths
 are crowded in this run's global placement itself, which the RTL's revision
 cells changed from 1.2's (the netlist differs, and the placer with it).
 
-The routing stage now takes five rounds and allows up to 50 overflows for the
-detailed router (commit 8df57db). This run started detailed routing with 18
+For this run the routing stage was changed to take five rounds and allow up
+to 50 overflows for the detailed router (commit 8df57db). This run started detailed routing with 18
 overflows at the channel's mouths, against the rule of starting it with
 none, and the detailed router converged slowly on the guides of so few
 rounds. Its violations by iteration::
@@ -243,6 +243,18 @@ At iteration 7 the 1,718 violations were::
    Metal Spacing       30      1    137      0     81      3
    Short               28     18    576      0    835      0
 
+A last trial placed the same flow at a target density of 0.65 in place of
+0.70 (the whole placement, scan and clock tree at 6 threads, then the global
+route on the clock-tree database): after 100 rounds and one drop of a clock
+net's double spacing, no overflow was left::
+
+   Total          1332765        460616           34.56%             0 /  0 /  0
+
+with setup at slow +0.086 ns and hold at fast +0.048 ns at the clock tree.
+The flow now places at 0.65 and routes globally in 100 rounds without
+allowing overflow again, as release 1.2 did (commit e8a7315). No
+detailed routing has been run on it.
+
 The shorts lie on Metal4 and Metal5, not on Metal1, so the decaps that the
 stage placed ahead of detailed routing are not what the router fights. The
 stage was still in detailed routing when the run was stopped, and the
@@ -261,12 +273,11 @@ at typical, is small against the 8.7 mW of margin to the 50 mW goal.
 Not run or open
 ===============
 
-* The routing stage: the global route of this placement does not converge at
-  the channel's mouths, and the detailed router converged slowly on guides
-  of five rounds. The next build needs a global route without overflow
-  before detailed routing, which is the rule; the cause is this global
-  placement's crowding of the mouths, not the spares or the stall
-  distribution.
+* The routing stage: at a density of 0.70 the global route of this
+  placement does not converge at the channel's mouths, and the detailed
+  router converged slowly on guides of five rounds. At 0.65 the global route
+  was clean in a trial, and the flow now places at 0.65; a build through
+  detailed routing, the ECO and sign-off at 0.65 is the next run.
 * The ECO with the decaps taken out and put back, finish, views, models,
   sign-off and the release run of 1.3 were not reached.
 * ``tests/cases/spare_reach/run`` on ``final.odb``: run only on a placed

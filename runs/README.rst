@@ -176,6 +176,6 @@ area is the standard-cell area.
      - +0.054 (clock tree)
      - 0
      - +0.050 (clock tree)
-     - 18 (allowed, five rounds)
+     - 18 (allowed, five rounds); 0 at density 0.65 (trial)
      - not finished
      -

@@ -61,9 +61,11 @@ buffers, which in 1.2 hid a 1.26 mm net from it. Its candidate build, run 019
 (`runs/019-eco-base.rst`), was stopped in detailed routing: its global
 placement crowds the mouths of the middle channel beside the R macros, its
 global route kept 18 overflows there, and the detailed router converged
-slowly (1,000 violations at iteration 12). The routing stage allows such a
-residue (`flow/route.tcl`), which breaks the rule of starting detailed
-routing without overflow, and is open. No 1.3 figure below exists yet; the
+slowly (1,000 violations at iteration 12) on a global route that had been
+allowed five rounds and that residue. Placed at a density of 0.65 in place of
+0.70, the same flow routed globally without overflow in a trial, so the flow
+now places at 0.65 and routes globally without allowing overflow again; no
+build has been routed in detail at 0.65 yet. No 1.3 figure below exists yet; the
 models in `views/`, the pictures and `runs/signoff.csv` are still release
 1.2's. Under Verilator 5.032 the bench fails on a simulator fault, now
 traced (see Tools).
