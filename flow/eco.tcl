@@ -263,6 +263,9 @@ dict for {pin arrival} $arrivals {
 # clock nets over the fanout limit (flow/clock_fanout.tcl)
 source [file join [file dirname [info script]] clock_fanout.tcl]
 set clock_twins [split_clock_nets 8]
+# spare flip-flops on branch nets of the tree (flow/spare_clocks.tcl)
+source [file join [file dirname [info script]] spare_clocks.tcl]
+set spare_clock_buffers [spare_flop_leaf_buffers sg13g2_buf_4]
 set round_clocks [legalize_and_route $before_clocks clocks]
 write_db $build/eco_clocks.odb
 extract_corners $build/eco_clocks.odb eco_clocks
@@ -514,6 +517,11 @@ dict for {name figures} $skewed {
   puts $report [format "  %-32s slack %.3f ns, %d buffers" $name {*}$figures]
 }
 puts $report [format "%-34s %d" "clock nets split for fanout" [llength $clock_twins]]
+puts $report [format "%-34s %d" "spare flops given a leaf buffer" [llength $spare_clock_buffers]]
+foreach added $spare_clock_buffers {
+  lassign $added flop branch buffer
+  puts $report [format "  %-32s %s, on %s" $flop $buffer $branch]
+}
 puts $report [format "%-34s %d" "macro pin registers given back their cell" $pin_restored]
 puts $report [format "%-34s %d" "dead buffers removed" $dead]
 set decap_count 0

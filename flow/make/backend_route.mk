@@ -39,7 +39,7 @@ $(B)/route.odb: $(STAMPS)/route
 
 # the ECO round repairs the routed database on its own extracted parasitics at both corners
 $(STAMPS)/eco: $(B)/route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/decaps.tcl flow/clock_fanout.tcl flow/extract.tcl flow/near_limits.tcl flow/clock_report.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
+	$(call stamp,flow/eco.tcl flow/decaps.tcl flow/clock_fanout.tcl flow/spare_clocks.tcl flow/extract.tcl flow/near_limits.tcl flow/clock_report.tcl flow/vias.tcl flow/layer_rc.tcl constraints/*.sdc $(B)/route.odb,$(TECH_LEF) $(RCX_RULES) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(ROUTE_THREADS) $(shell $(OPENROAD) -version))
 
 $(B)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS) $(B)/reports
