@@ -38,7 +38,7 @@ B := $(BUILD_DIR)
 STAMPS := $(B)/stamps
 LOGS := $(B)/logs
 
-.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv ring-revision-equiv spare-reach nba-order picture picture-gates clean FORCE
+.PHONY: synth floorplan pdn place ci-place ci test dma-head-equiv ring-revision-equiv spare-reach spare-clock nba-order picture picture-gates clean FORCE
 
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -109,6 +109,10 @@ ring-revision-equiv:
 # the reach check of the spare clusters, seen to fail on a copy of the final database without one cluster
 spare-reach:
 	tests/cases/spare_reach/run
+
+# the spare flip-flops' leaf-clock line, seen to fail on a copy of the final database with one flop on a branch net
+spare-clock:
+	tests/cases/spare_clock/run
 
 # the nonblocking-assignment order that Verilator 5.032 gets wrong in the window unit, under each Verilator given
 nba-order:

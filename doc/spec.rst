@@ -982,8 +982,15 @@ buffer) and a missing pipeline or state bit (a scan flip-flop with reset).
 
 The gates, the tie cells and the tie nets are dont_touch, so that no repair
 resizes, buffers or removes them. The flip-flop is left free, because the
-clock tree builder connects it to a leaf of the ungated ``clk`` tree and
-stops on a dont_touch sink (ODB-0370). With SCE high it loads the tied-low
+clock tree builder connects it to the ungated ``clk`` tree and stops on a
+dont_touch sink (ODB-0370). The builder hangs a flip-flop that stands alone
+near a branch point on that branch's net, so the ECO stage gives each spare
+flip-flop on a net that also feeds buffers a leaf buffer of its own
+(sg13g2_buf_4, named ``clkbuf_spare*``) at its clock pin. Every spare
+flip-flop then passes as many clock buffers as the registers around it, and
+``checks/floorplan_targets`` judges that on the ECO's and the final database
+(``tests/cases/spare_clock`` shows the line failing with one flip-flop moved
+back to its branch net). With SCE high it loads the tied-low
 SCD, so it holds 0 from the first edge. The spare flip-flops are not stitched
 into the scan chains. ``checks/floorplan_targets`` measures the distance from
 every standard cell to the nearest cluster centre on every database from

@@ -19,13 +19,14 @@ check-scan:
 check-reset-x:
 	python3 checks/reset_x --netlist $(RESET_X_NETLIST)
 
-# each database of the flow from placement on is held to the same targets
+# each database of the flow from placement on is held to the same targets; the spare flip-flops' leaf clocks are
+# judged on the ECO's and the final database
 check-floorplan:
 	status=0; \
 	for database in $(FLOORPLAN_ODB); do \
 	  $(OPENROAD) -python -no_init -no_splash -exit checks/floorplan_targets --db $$database \
 	    --floorplan-db $(CHECK_BUILD)/floorplan.odb --synchronizers $(CHECK_BUILD)/synchronizers.txt \
-	    --chains $(SCAN_CHAINS) || status=1; \
+	    --chains $(SCAN_CHAINS) $$(case $$database in *eco.odb|*final.odb) echo --leaf-clocks;; esac) || status=1; \
 	done; \
 	exit $$status
 

@@ -124,6 +124,7 @@ The test command, which CI runs:
 | `make power-breakdown` | power by cell class and flip-flop power by unit from sign-off's per-instance table |
 | `make ring-revision-equiv` | formal equivalence of the ring unit with its ID from a constant or from the revision tie cells, and a broken copy that must fail (`sby`, `yices`) |
 | `make spare-reach` | the spare-cluster reach line of `checks/floorplan_targets`, seen to fail on a copy of the final database without cluster `spare_0` |
+| `make spare-clock` | the spare flip-flops' leaf-clock line of `checks/floorplan_targets`, seen to fail on a copy of the final database with `spare_30_flop` on a branch net |
 | `make nba-order` | the nonblocking-assignment order that Verilator 5.032 gets wrong, under each Verilator in `VERILATORS` (default: the one on `PATH`) |
 | `make decap-capacitance` | capacitance of sg13g2_decap_4 and sg13g2_decap_8 from the kit's netlist and typical models (ngspice) |
 | `make dma-head-equiv` | formal equivalence of the DMA unit with its drain buffer head selected by the read pointer or by the one-hot select (`sby`, `yices`) |
@@ -148,7 +149,7 @@ timing, LEF abstract).
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model, weight-table check, case generator |
-| `tests/cases/` | generated bench cases, formal equivalence cases, the spare-reach case and the Verilator 5.032 case |
+| `tests/cases/` | generated bench cases, formal equivalence cases, the spare-reach and spare-clock cases and the Verilator 5.032 case |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `checks/` | the project's own checks beside sign-off |
