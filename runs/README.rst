@@ -179,3 +179,14 @@ area is the standard-cell area.
      - 18 (allowed, five rounds); 0 at density 0.65 (trial)
      - not finished
      -
+   * - :doc:`020-eco-base-candidate`
+     - 292d4e3, c298072
+     - candidate of 1.3 at density 0.65, fresh clone; routed, ECO, GDS,
+       views, full sign-off (28 passed, ``rebuilt`` failed until its models
+       were committed in 09b9756)
+     - +0.235
+     - 0
+     - +0.046
+     - 0
+     - 0 (router), 0 (deck)
+     - 754,239

@@ -13,62 +13,77 @@ works on the other bank.
 
 ![routed block](runs/layout.png) ![clock gates](runs/layout_gates.png)
 
-The pictures (run 017) show the routed block: on the left its placement
-density, with the two macro columns (bank A west, bank B east, R and C0 above
-the central band, C1 and S below it) and the logic in the band and the middle
-channel; on the right the macros in blue, the cells in green and the 37 clock
-gates as red dots, with their gated clock nets in yellow. They are drawn by
+The pictures (run 020, the candidate build of release 1.3) show the routed
+block: on the left its placement density, with the two macro columns (bank A
+west, bank B east, R and C0 above the central band, C1 and S below it) and
+the logic in the band and the middle channel; on the right the macros in
+blue, the cells in green, the 37 clock gates as red dots with their gated
+clock nets in yellow, the 66 spare-cell clusters as yellow squares and the
+revision cells as a cyan R at the west end of the band. They are drawn by
 `make picture` and `make picture-gates`.
 
 ## Targets and results
 
-Figures are from run 017 (`runs/017-release.rst`), release 1.2, commit
-d1fd55f's flow and models: a fresh clone of e7ef0d9 built at `THREADS=6
-ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4 SIGNOFF_THREADS=8`, with the
-ECO fix f26a58c pulled in ahead of the ECO stage (no earlier stage's inputs
-changed; the routed database is byte for byte that of two other fresh
-clones), then `make signoff SIGNOFF_ARGS=--record` with the models rebuilt
-from that build. Run 011's figures are those of release 1.1.
+Release 1.2 is the signed-off release: figures from run 017
+(`runs/017-release.rst`), commit d1fd55f's flow and models. Release 1.3 is
+not signed off yet; its column gives run 020 (`runs/020-eco-base-candidate.rst`),
+the candidate build: a fresh clone of 292d4e3 at `THREADS=6 ROUTE_THREADS=8
+FINISH_THREADS=4 VIEW_THREADS=4 SIGNOFF_THREADS=8`, with the ECO and later
+stages run again from commit c298072 on its routed database. Its sign-off
+passed every check but `rebuilt`, which compares the committed models and
+fails until they are those of the build; they were committed from it after
+(commit 09b9756). Its own checks passed with commit 09b9756's checks.
 
-| target | specification | run 017 (release 1.2) | run 011 (release 1.1) | status |
+| target | specification | run 020 (1.3 candidate) | run 017 (release 1.2) | status |
 |---|---|---|---|---|
-| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.259 ns | +0.183 ns | met |
-| hold, every corner and mode | slack >= 0 | +0.047 ns (fast) | +0.026 ns (fast) | met |
-| routed setup slack, `stall` group | >= 0 at slow | +0.296 ns, 32 endpoints (`checks/path_groups`) | +1.147 ns, 22 | met |
-| routed setup slack, `broadcast` group | >= 0 at slow | +4.112 ns, 144 endpoints | +4.638 ns | met |
-| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +0.296 / +2.642 ns, hold +0.681 / +0.255 ns, 37 gates | | met |
+| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.235 ns | +0.259 ns | met |
+| hold, every corner and mode | slack >= 0 | +0.046 ns (fast) | +0.047 ns (fast) | met |
+| routed setup slack, `stall` group | >= 0 at slow | +2.019 ns, 32 endpoints (`checks/path_groups`) | +0.296 ns | met |
+| routed setup slack, `broadcast` group | >= 0 at slow | +4.518 ns, 144 endpoints | +4.112 ns | met |
+| routed setup slack, `macro_pins` group | >= 0 at slow | +2.019 ns, 608 endpoints | +1.082 ns | met |
+| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +0.540 / +2.537 ns, hold +0.594 / +0.256 ns, 37 gates | setup +0.296 / +2.642 ns, hold +0.681 / +0.255 ns | met |
 | strip period (`bench_strip_cycles`) | under 4,400 cycles, design target 4,350 | 4,321 | 4,321 | met |
 | stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,512, bit-exact | 43,512 | met |
-| cells | 31,000 planned, 62,000 ceiling | 30,633 after synthesis | 32,651 | met |
+| cells | 31,000 planned, 62,000 ceiling | 30,715 after synthesis | 30,633 | met |
 | outline | 1.6:1, long edges north and south | 1,962.24 x 1,226.40 um, frozen | same | met |
-| static IR drop | 3% per rail | 0.148% VDD, 0.119% VSS | 0.21% VDD, 0.15% VSS | met |
+| static IR drop | 3% per rail | 0.302% VDD, 0.153% VSS | 0.148% VDD, 0.119% VSS | met |
 | slew and capacitance | Liberty limits | 0 pins over | 0 pins over | met |
-| clock slew | 150 ps | 96.7 ps at typical | passed | met |
-| port-register skew | 0.5 ns | 0.378 ns at slow | 0.411 ns | met |
+| clock slew | 150 ps | 68.0 ps at typical | 96.7 ps | met |
+| port-register skew | 0.5 ns | 0.207 ns at slow | 0.378 ns | met |
 | DRC | no marker | 0 markers | 0 markers | met |
 | LVS | clean | clean | clean | met |
-| power (typical corner, workload), goal | at most 50 mW | 41.28 mW (estimate) | 62.62 mW | met |
+| power (typical corner, workload), goal | at most 50 mW | 43.05 mW (estimate) | 41.28 mW (estimate) | met |
+| spare cells | 1 to 2% of the cells, every cell within 150 um of a cluster | 726 cells in 66 clusters, 1.79%, worst 141.1 um | none | met (candidate) |
+| decaps | in the free sites before detailed routing | 14,317 decap_8 and 4,808 decap_4, 594 pF, 63.3% of the free sites | none | met (candidate) |
+| revision field | ID bits 3:0 from tie cells, each abutting a partner | 4 of 4, ID 0x5CE1 | constant ID | met (candidate) |
+| release run | plain fresh clone of one commit, SIGNOFF PASS | not made | see Status | open |
 
 ## Status
 
-Release 1.3, which readies the base layers for a metal-only ECO, is built but
-not yet signed off. Its RTL takes ID bits 3:0, the revision, from four tie
-cells, each abutting an unused cell of the other value (proved equal to the
-old ring unit by `make ring-revision-equiv`); placement adds 66 clusters of
-11 spare cells within 150 um of every cell; routing places decaps in the
-free sites; and the stall distribution now sees through the global placer's
-buffers, which in 1.2 hid a 1.26 mm net from it. Its candidate build, run 019
-(`runs/019-eco-base.rst`), was stopped in detailed routing: its global
-placement crowds the mouths of the middle channel beside the R macros, its
-global route kept 18 overflows there, and the detailed router converged
-slowly (1,000 violations at iteration 12) on a global route that had been
-allowed five rounds and that residue. Placed at a density of 0.65 in place of
-0.70, the same flow routed globally without overflow in a trial, so the flow
-now places at 0.65 and routes globally without allowing overflow again; no
-build has been routed in detail at 0.65 yet. No 1.3 figure below exists yet; the
-models in `views/`, the pictures and `runs/signoff.csv` are still release
-1.2's. Under Verilator 5.032 the bench fails on a simulator fault, now
-traced (see Tools).
+Release 1.3, which readies the base layers for a metal-only ECO, is built
+and passes every sign-off check in its candidate build, but is not signed
+off: its release run has not been made. Its RTL takes ID bits 3:0, the
+revision, from four tie cells, each abutting an unused cell of the other
+value (proved equal to the old ring unit by `make ring-revision-equiv`);
+placement adds 66 clusters of 11 spare cells within 150 um of every cell,
+and the ECO gives the spare flip-flops that the tree builder hung on branch
+nets a leaf buffer each; routing places decaps in the free sites, and each
+ECO round takes them out and puts them back; the stall distribution sees
+through the global placer's buffers, which in 1.2 hid a 1.26 mm net from it;
+and placement runs at a density of 0.65, at which the global route has no
+overflow.
+
+The candidate build, run 020 (`runs/020-eco-base-candidate.rst`), is routed
+with 0 global-route overflows and 0 router violations. Its sign-off reads
+`SIGNOFF FAIL sce (not signed off): 28 passed; failed: rebuilt`: only the
+comparison of the committed models, which were then committed from the
+build and pass `rebuilt` on it. Its first sign-off had also failed `clocks`
+on one spare flip-flop's clock slew (151.92 ps at typical against 150),
+which the ECO's leaf buffers fixed. The release run, a plain fresh clone of
+the commit that holds these models, takes about 3 h 45 min and has not been
+started; until it passes, `runs/signoff.csv` is still release 1.2's. Under
+Verilator 5.032 the bench fails on a simulator fault, now traced (see
+Tools).
 
 Release 1.2 is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
 applicable: frozen, levels, faults, record`, with every own check passing
