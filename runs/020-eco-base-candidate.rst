@@ -36,6 +36,15 @@ stage was kept by its stamp). That second build started its ECO at 06:49,
 and the ECO took 3,193 s. All figures below are from the second build unless
 they are named as the first's.
 
+While the second build's sign-off ran, a ``make picture`` without the
+pinned thread counts, in another clone pointed at this build folder, found
+the floorplan, power grid and placement stamps changed (the thread count is
+part of them) and began to rebuild: it rewrote ``floorplan.odb`` and
+``pdn.odb`` and was stopped in placement, before it wrote ``place.odb``. The
+two rewritten databases have the MD5 sums of the first build's, and the
+three stamps were put back; the pictures were then drawn by running
+``flow/picture.tcl`` and ``flow/picture_gates.tcl`` on ``eco.odb`` directly.
+
 The commit of this record holds the Liberty models of the second build
 (commit 09b9756). The release run of 1.3, a plain fresh clone of one commit,
 has not been made.
