@@ -173,16 +173,16 @@ of its revision cell to that of its partner, one cell width away.
 The four pairs stand at the west end of the central band, beside the ring
 logic, between (33.6, 544.3) and (58.6, 563.2) um, each revision cell with
 its partner abutting it on the east in the same row (``final.odb`` of run
-020; the specification's Revision field section gives how a metal change
+021; the specification's Revision field section gives how a metal change
 sets a bit).
 
 Spare cells
 -----------
 
 There are 66 clusters of 11 cells, 726 cells in all, or 1.79% of the
-other standard cells in the final database of run 020. Every standard cell
+other standard cells in the final database of run 021. Every standard cell
 lies within 150 um (Manhattan) of a cluster's centre (141.1 um at most in
-run 020's final database), measured by ``checks/floorplan_targets``. Their positions, mix and ties are given in the specification's
+run 021's final database), measured by ``checks/floorplan_targets``. Their positions, mix and ties are given in the specification's
 Spare cells section, and ``spare_K_ROLE`` names each cell. A fix uses the
 nearest cluster. Its gates' inputs are moved from the tie nets to the logic's
 nets and their outputs wired to the loads, and the old driver's connection to
@@ -201,10 +201,10 @@ The free sites hold sg13g2_decap_8 and sg13g2_decap_4 cells between VDD and
 VSS, placed before detailed routing, and plain fill where no decap fits or a
 diode reserve was left (see the specification's Decoupling cells section).
 The cells give 35.47 and 17.92 fF each (ngspice, the kit's netlist and
-typical models, 1.2 V, 25 C). The final database of run 020 holds 14,317
+typical models, 1.2 V, 25 C). The final database of run 021 holds 14,317
 sg13g2_decap_8 and 4,808 sg13g2_decap_4, 594 pF, about 2.4 times the 249 pF
 that the block switches in a cycle of the workload (43.05 mW at typical, an
-estimate, run 020). They fill 63.3% of the free site area; the north strip,
+estimate, run 021). They fill 63.3% of the free site area; the north strip,
 the densest region, 49.2%. The chip's
 own decoupling must still cover the block's current steps, since the block's
 decaps hold only a few cycles' charge.
@@ -236,14 +236,14 @@ The Liberty models are written from the routed block with mode func, one
 corner per session, so that each model carries only its own corner's delays.
 The port budgets count from the mean clock arrival at the port registers:
 3.45 ns at the slow corner, 2.14 ns at typical and 1.41 ns at fast, and the
-port registers lie within 0.207 ns of it at slow (sign-off, run 020). The
-models of run 020 carry the clock insertion of ``clk``
+port registers lie within 0.207 ns of it at slow (sign-off, run 021). The
+models of run 021 carry the clock insertion of ``clk``
 (``min_clock_tree_path`` to ``max_clock_tree_path``) from 1.06 to 4.25 ns at
 slow and from 0.44 to 1.74 ns at fast, and that of ``ring_clk`` from 0.37 to
 0.40 ns at slow and 0.16 to 0.17 ns at fast (rising edge, read from
 ``views/``); run 011's models carried 1.00 to 3.57 ns for ``clk`` at slow.
-These are the candidate build's models of release 1.3; the release run is
-to rebuild them, and sign-off's ``rebuilt`` check holds it to them. The LEF abstract carries no antenna
+These are release 1.3's models, and sign-off's ``rebuilt`` check found them
+equal to those that run 021 built. The LEF abstract carries no antenna
 values, so the top level protects the block's inputs with diodes of its own.
 
 A model's setup and hold are single values, while the edge that reaches an
@@ -281,8 +281,8 @@ on the kit's nominal extraction rules with a spread of 12% in capacitance,
 not on corner-specific rules. The power figure is computed at the typical
 corner from the bench's workload and is an estimate: 41.28 mW with the
 clock gating (run 017, release 1.2), against 62.62 mW without (run 011), and
-43.05 mW with the spare flip-flops and the placement of release 1.3's
-candidate build (run 020). Because most
+43.05 mW with the spare flip-flops and the placement of release 1.3
+(run 021). Because most
 register groups are clocked only when they load, the block's power follows
 its traffic, and an idle or stalled engine is expected to draw less than the
 workload's figure (not measured).

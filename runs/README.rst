@@ -190,3 +190,14 @@ area is the standard-cell area.
      - 0
      - 0 (router), 0 (deck)
      - 754,239
+   * - :doc:`021-release`
+     - 5d0d922
+     - release run of 1.3, plain fresh clone beside the locked files;
+       routed, ECO, GDS, views, SIGNOFF PASS (30 passed), every database
+       equal to run 020's
+     - +0.235
+     - 0
+     - +0.046
+     - 0
+     - 0 (router), 0 (deck)
+     - 754,239

@@ -13,7 +13,7 @@ works on the other bank.
 
 ![routed block](runs/layout.png) ![clock gates](runs/layout_gates.png)
 
-The pictures (run 020, the candidate build of release 1.3) show the routed
+The pictures (run 021, the release run of 1.3) show the routed
 block: on the left its placement density, with the two macro columns (bank A
 west, bank B east, R and C0 above the central band, C1 and S below it) and
 the logic in the band and the middle channel; on the right the macros in
@@ -24,17 +24,12 @@ revision cells as a cyan R at the west end of the band. They are drawn by
 
 ## Targets and results
 
-Release 1.2 is the signed-off release: figures from run 017
-(`runs/017-release.rst`), commit d1fd55f's flow and models. Release 1.3 is
-not signed off yet; its column gives run 020 (`runs/020-eco-base-candidate.rst`),
-the candidate build: a fresh clone of 292d4e3 at `THREADS=6 ROUTE_THREADS=8
-FINISH_THREADS=4 VIEW_THREADS=4 SIGNOFF_THREADS=8`, with the ECO and later
-stages run again from commit c298072 on its routed database. Its sign-off
-passed every check but `rebuilt`, which compares the committed models and
-fails until they are those of the build; they were committed from it after
-(commit 09b9756). Its own checks passed with commit 09b9756's checks.
+Release 1.3 is signed off by run 021 (`runs/021-release.rst`): a plain
+fresh clone of commit 5d0d922 into an empty build folder, with the README's
+`make signoff` at its pinned thread counts and nothing pulled in. Release
+1.2's figures are from run 017 (`runs/017-release.rst`).
 
-| target | specification | run 020 (1.3 candidate) | run 017 (release 1.2) | status |
+| target | specification | run 021 (release 1.3) | run 017 (release 1.2) | status |
 |---|---|---|---|---|
 | compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.235 ns | +0.259 ns | met |
 | hold, every corner and mode | slack >= 0 | +0.046 ns (fast) | +0.047 ns (fast) | met |
@@ -53,39 +48,36 @@ fails until they are those of the build; they were committed from it after
 | DRC | no marker | 0 markers | 0 markers | met |
 | LVS | clean | clean | clean | met |
 | power (typical corner, workload), goal | at most 50 mW | 43.05 mW (estimate) | 41.28 mW (estimate) | met |
-| spare cells | 1 to 2% of the cells, every cell within 150 um of a cluster | 726 cells in 66 clusters, 1.79%, worst 141.1 um | none | met (candidate) |
-| decaps | in the free sites before detailed routing | 14,317 decap_8 and 4,808 decap_4, 594 pF, 63.3% of the free sites | none | met (candidate) |
-| revision field | ID bits 3:0 from tie cells, each abutting a partner | 4 of 4, ID 0x5CE1 | constant ID | met (candidate) |
-| release run | plain fresh clone of one commit, SIGNOFF PASS | not made | see Status | open |
+| spare cells | 1 to 2% of the cells, every cell within 150 um of a cluster | 726 cells in 66 clusters, 1.79%, worst 141.1 um | none | met |
+| decaps | in the free sites before detailed routing | 14,317 decap_8 and 4,808 decap_4, 594 pF, 63.3% of the free sites | none | met |
+| revision field | ID bits 3:0 from tie cells, each abutting a partner | 4 of 4, ID 0x5CE1 | constant ID | met |
+| release run | plain fresh clone of one commit, SIGNOFF PASS | SIGNOFF PASS, 5d0d922, 3 h 38 min | SIGNOFF PASS, ECO fix pulled in (see Status) | met |
 
 ## Status
 
-Release 1.3, which readies the base layers for a metal-only ECO, is built
-and passes every sign-off check in its candidate build, but is not signed
-off: its release run has not been made. Its RTL takes ID bits 3:0, the
-revision, from four tie cells, each abutting an unused cell of the other
-value (proved equal to the old ring unit by `make ring-revision-equiv`);
-placement adds 66 clusters of 11 spare cells within 150 um of every cell,
-and the ECO gives the spare flip-flops that the tree builder hung on branch
-nets a leaf buffer each; routing places decaps in the free sites, and each
-ECO round takes them out and puts them back; the stall distribution sees
-through the global placer's buffers, which in 1.2 hid a 1.26 mm net from it;
-and placement runs at a density of 0.65, at which the global route has no
-overflow.
+Release 1.3 readies the base layers for a metal-only ECO. Its RTL takes
+ID bits 3:0, the revision, from four tie cells, each abutting an unused cell
+of the other value (proved equal to the old ring unit by `make
+ring-revision-equiv`). Placement adds 66 clusters of 11 spare cells within
+150 um of every cell, and the ECO gives the spare flip-flops that the tree
+builder hung on branch nets a leaf buffer each. Routing places decaps in the
+free sites, and each ECO round takes them out and puts them back. The stall
+distribution sees through the global placer's buffers, which in 1.2 hid a
+1.26 mm net from it, and placement runs at a density of 0.65, at which the
+global route has no overflow.
 
-The candidate build, run 020 (`runs/020-eco-base-candidate.rst`), is routed
-with 0 global-route overflows and 0 router violations. Its sign-off reads
-`SIGNOFF FAIL sce (not signed off): 28 passed; failed: rebuilt`: only the
-comparison of the committed models, which were then committed from the
-build and pass `rebuilt` on it. Its first sign-off had also failed `clocks`
-on one spare flip-flop's clock slew (151.92 ps at typical against 150),
-which the ECO's leaf buffers fixed. The release run, a plain fresh clone of
-the commit that holds these models, takes about 3 h 45 min and has not been
-started; until it passes, `runs/signoff.csv` is still release 1.2's. Under
-Verilator 5.032 the bench fails on a simulator fault, now traced (see
-Tools).
+Release 1.3 is signed off by run 021, a plain fresh clone of 5d0d922 beside
+the locked files: `SIGNOFF PASS sce: 30 passed; not applicable: frozen,
+levels, faults, record`, with `lock` and `rebuilt` passing and every own
+check passing. Its global route has no overflow and its detailed route no
+violation, and every database of the run equals that of the candidate
+build, run 020 (`runs/020-eco-base-candidate.rst`), whose record traces the
+clock-slew fix of the spare flip-flops and the margins. `runs/signoff.csv`
+is recorded from run 021, and `signoff run signoff/sce.toml --release` on
+the same build is given in its record. Under Verilator 5.032 the bench fails on a
+simulator fault, now traced (see Tools).
 
-Release 1.2 is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
+The previous release, 1.2, is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
 applicable: frozen, levels, faults, record`, with every own check passing
 (commit d1fd55f's flow and models). Clock gating by load enable (37 gates in
 place of 14, see the specification's Clock gating section) takes the
@@ -96,14 +88,14 @@ bench bit-exact and unchanged. `signoff/pending` is empty.
 PASS sce: 31 passed; not applicable: frozen, levels, faults`. Release 1.2 is
 tagged `v1.2` at the commit that records it.
 
-Open: the release run is not the plain fresh clone of one commit that a
-release asks for: the ECO fix was pulled into the clone before its ECO
+Release 1.2's release run is not the plain fresh clone of one commit that
+a release asks for: the ECO fix was pulled into the clone before its ECO
 stage, and a plain fresh clone of f26a58c was started and stopped in its
 ECO for lack of time. The stages before the ECO gave the same database in
 three fresh clones, which is the ground for taking run 017 as the release
 build.
 
-The previous signed-off release is 1.1 (commit d702dea, run 011, SIGNOFF
+Before it, the signed-off release is 1.1 (commit d702dea, run 011, SIGNOFF
 PASS, 62.62 mW); release 1.0 (88ed98d, run 010) was not signed off.
 
 ## Tools
