@@ -148,7 +148,11 @@ Release bars
 ============
 
 ``signoff run signoff/sce.toml --release -j 8 --out build/signoff-release``
-on the same build: pending at the time of this record.
+on the same build, with the recorded ``runs/signoff.csv``, in 9 min 52 s::
+
+   SIGNOFF PASS sce: 31 passed; not applicable: frozen, levels, faults
+
+``record`` passed 17 of 17 items, and ``lock`` and ``rebuilt`` passed again.
 
 Not run or open
 ===============

@@ -74,7 +74,9 @@ violation, and every database of the run equals that of the candidate
 build, run 020 (`runs/020-eco-base-candidate.rst`), whose record traces the
 clock-slew fix of the spare flip-flops and the margins. `runs/signoff.csv`
 is recorded from run 021, and `signoff run signoff/sce.toml --release` on
-the same build is given in its record. Under Verilator 5.032 the bench fails on a
+the same build gives `SIGNOFF PASS sce: 31 passed; not applicable: frozen,
+levels, faults`, with `record` passing. Release 1.3 is tagged `v1.3` at the
+commit that records it. Under Verilator 5.032 the bench fails on a
 simulator fault, now traced (see Tools).
 
 The previous release, 1.2, is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
