@@ -46,7 +46,10 @@ Bench runs
      -
    * - ``reset_ring``
      - ring resets in mid-packet and mid-strip, with packets at offsets 0 to
-       5 after release, and in scan mode; started strips complete
+       5 after release, and in scan mode; started strips complete. After a
+       reset with the ring idle, a CTRL write and a write for node 0x33 with
+       byte 0 taken at each edge from 2 to 7 after release must each either
+       return intact and take effect, or be sent again
      -
    * - ``drains``
      - N strips give exactly N drains in order, none before the first strip
@@ -59,7 +62,9 @@ Bench runs
      -
    * - ``backpressure`` (seeds 1, 2)
      - random gaps on ``sf_valid`` and ``ld_valid``, random ``st_ready`` and
-       ``sc_ready`` drops, random data on idle cycles
+       ``sc_ready`` drops, random data on idle cycles; the last sample of
+       every strip and the last word of every fill offered every second
+       cycle
      -
    * - ``ring``
      - every register, write 1 to clear, unknown addresses, foreign packets,

@@ -56,6 +56,7 @@ module sce_dma (
   logic        load_start;
   logic        load_end;
   logic        ready_stop;
+  logic        load_taking;
   logic [1:0]  drain_blocked;
 
   logic        drain_bank;
@@ -121,7 +122,7 @@ module sce_dma (
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
-      load_valid <= ld_valid & ld_ready;
+      load_valid <= load_taking;
     end
   end
 
@@ -135,10 +136,10 @@ module sce_dma (
   assign load_end = load_valid & load_at_last;
   assign load_select = {load_count[10], load_count[9], ~load_count[10] & ~load_count[9]};
 
-  // ld_ready is dropped as if a word were taken at every edge it is high, so a fill
-  // never takes more than 1,536 words although ld_valid is not known here
-  assign ready_stop = load_at_last & (load_valid | ld_ready)
-                      | (load_count == LAST_WORD - 11'd1) & load_valid & ld_ready;
+  // ready counts the word taken at this edge, read from the pins, so it stays up until the 1,536th is taken
+  assign load_taking = ld_valid & ld_ready;
+  assign ready_stop = load_at_last & (load_valid | load_taking)
+                      | (load_count == LAST_WORD - 11'd1) & load_valid & load_taking;
 
   always_ff @(posedge clk) begin
     ld_ready <= port_clear_n & (load_start | load_active & ~ready_stop);

@@ -59,6 +59,7 @@ module sce_ring (
 
   logic [3:0]  revision;
   logic        in_valid;
+  logic        idle_seen;
   logic [2:0]  byte_index;
   logic        address_match;
   logic        write_ctrl;
@@ -252,8 +253,18 @@ module sce_ring (
   end
 
   // ring output
+  // A run under way when the reset ends is dropped whole rather than passed, since the node ignores it and the master
+  // must not see it return
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      idle_seen <= 1'b0;
+    end else if (!ring_in_valid) begin
+      idle_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
-    ring_out_valid <= ring_port_clear_n & ring_in_valid;
+    ring_out_valid <= ring_port_clear_n & ring_in_valid & idle_seen;
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin

@@ -32,6 +32,7 @@ module sce_stage (
   logic        start;
   logic        strip_end;
   logic        ready_stop;
+  logic        taking;
 
   // pin registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -42,7 +43,7 @@ module sce_stage (
     end else begin
       sample <= sf_data;
       sample_last <= sf_last;
-      sample_valid <= sf_valid & sf_ready;
+      sample_valid <= taking;
     end
   end
 
@@ -54,9 +55,9 @@ module sce_stage (
   assign before_last = sample_count == LAST_SAMPLE - 12'd1;
   assign strip_end = sample_valid & at_last;
 
-  // sf_ready is dropped as if a sample were taken at every edge it is high, so the
-  // strip never takes more than 4,096 samples although sf_valid is not known here
-  assign ready_stop = at_last & (sample_valid | sf_ready) | before_last & sample_valid & sf_ready;
+  // ready counts the sample taken at this edge, read from the pins, so it stays up until the 4,096th is taken
+  assign taking = sf_valid & sf_ready;
+  assign ready_stop = at_last & (sample_valid | taking) | before_last & sample_valid & taking;
 
   always_ff @(posedge clk) begin
     sf_ready <= port_clear_n & (start | active & ~ready_stop);

@@ -131,6 +131,7 @@ module sce_tb;
   int          sf_early_last = -1;
   int          sf_missing_last = -1;
   int          sf_block_from = -1;
+  logic        sf_last_pause = 1'b0;
 
   // load source state
   int          ld_next = 0;
@@ -140,6 +141,7 @@ module sce_tb;
   int          ld_early_last = -1;
   int          ld_missing_last = -1;
   int          ld_block_from = -1;
+  logic        ld_last_pause = 1'b0;
 
   // scan converter sink state
   int          sc_first = 0;
@@ -354,7 +356,12 @@ module sce_tb;
       sf_restart_at = -1;
     end
     junk = random_word();
-    if (sf_valid && !sf_ready && !restart) begin
+    // the last sample of a strip offered every second cycle, from the cycle after the sample before it is taken
+    if (sf_last_pause && judging && !restart && sf_next < sf_end && sf_next % SAMPLES == SAMPLES - 1) begin
+      sf_valid <= !sf_valid;
+      sf_data <= sf_mem[sf_next];
+      sf_last <= sample_last(sf_next);
+    end else if (sf_valid && !sf_ready && !restart) begin
     end else if (judging && sf_next < sf_end && random_below(100) >= sf_gap_percent) begin
       sf_valid <= 1'b1;
       sf_data <= sf_mem[sf_next];
@@ -395,7 +402,12 @@ module sce_tb;
       ld_restart_at = -1;
     end
     junk = {random_word(), random_word()};
-    if (ld_valid && !ld_ready && !restart) begin
+    // the last word of a fill offered every second cycle, from the cycle after the word before it is taken
+    if (ld_last_pause && judging && !restart && ld_next < ld_end && ld_next % WORDS == WORDS - 1) begin
+      ld_valid <= !ld_valid;
+      ld_data <= ld_mem[ld_next];
+      ld_last <= word_last(ld_next);
+    end else if (ld_valid && !ld_ready && !restart) begin
     end else if (judging && ld_next < ld_end && random_below(100) >= ld_gap_percent) begin
       ld_valid <= 1'b1;
       ld_data <= ld_mem[ld_next];
@@ -890,6 +902,8 @@ module sce_tb;
     load_case("stream");
     sf_gap_percent = 25;
     ld_gap_percent = 25;
+    sf_last_pause = 1'b1;
+    ld_last_pause = 1'b1;
     st_ready_percent = 70;
     sc_mode = READY_RANDOM;
     sc_low_percent = 25;
@@ -1110,6 +1124,28 @@ module sce_tb;
     expect_register(CTRL, 16'h0000, $sformatf("CTRL after a write that ends a run %0d cycles after ring reset", offset));
   endtask
 
+  // ring reset with the ring idle, then a packet whose first byte is taken at the ring_clk edge offset + 2 after the
+  // release: the node may ignore it, but then the packet must not come back, so that the master sends it again, and the
+  // bytes that the node passes must be those it was given
+  task automatic ring_reset_then_packet(input int offset, input logic [7:0] node);
+    logic [15:0] value;
+    ring_lock();
+    #(RING_PERIOD * 0.45);
+    ring_rst_n = 1'b0;
+    wait_ring(5);
+    #(RING_PERIOD * 0.2);
+    ring_rst_n = 1'b1;
+    wait_ring(offset);
+    ring_unlock();
+    ring_access(node, 1'b1, CTRL, ENABLE, value);
+    if (node == NODE)
+      expect_register(CTRL, ENABLE, $sformatf("CTRL after a write taken from the ring_clk edge %0d after ring reset",
+                                              offset + 2));
+    else if (value !== ENABLE)
+      fail($sformatf("write for node %02h sent after ring reset came back with data %04h", node, value));
+    ring_write(CTRL, 16'h0000);
+  endtask
+
   task automatic test_reset_ring();
     load_case("stream");
     sf_early_last = 500;
@@ -1153,6 +1189,14 @@ module sce_tb;
     scan_mode = 1'b1;
     ring_reset_in_run(0);
     scan_mode = 1'b0;
+
+    // packets in the first cycles after a ring reset, for this node and for another
+    for (int offset = 0; offset <= 5; offset++) begin
+      step = $sformatf("write to CTRL from the ring_clk edge %0d after ring reset", offset + 2);
+      ring_reset_then_packet(offset, NODE);
+      step = $sformatf("write for node 33 from the ring_clk edge %0d after ring reset", offset + 2);
+      ring_reset_then_packet(offset, 8'h33);
+    end
 
     step = "CRST cleared, ENABLE low";
     ring_write(STATUS, CRST);
