@@ -60,19 +60,18 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # path groups
 set macros [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
 set clock_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
-set stall_loads [concat \
-  [get_pins -of_objects $clock_gates -filter "name == GATE"] \
-  [get_pins -of_objects $macros -filter "name == A_MEN"]]
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name !~ A_BIST* && name != A_DLY && name != A_CLK"]
 
-# the stall register reaches every clock gate enable and macro enable within a cycle, so its paths are reported apart
-group_path -name stall -from [get_cells u_out.stall_reg] -to $stall_loads
+# the stall register reaches every clock gate enable, macro enable and hold multiplexer within a cycle, so every path
+# that it starts is reported apart
+group_path -name stall -from [get_cells u_out.stall_reg]
 
 # every clock gate's enable check, from the stall and from the load enables of the register groups
 group_path -name clock_gating -to [get_pins -of_objects $clock_gates -filter "name == GATE"]
 
-# the window and sample buses are broadcast to every lane, so the paths into the lanes' input registers are reported apart
-group_path -name broadcast -to [get_pins -of_objects [get_cells -regexp {u_lane.*\.(sample|tap)_q.*}] -filter "name == D"]
+# the window, the sample and the block flags are broadcast to every lane, so the paths into the lanes' input registers
+# are reported apart
+group_path -name broadcast -to [get_pins -of_objects [get_cells -regexp {u_lane.*\.(sample|tap|first|last)_q.*}] -filter "name == D"]
 
 # the macros' pin edges lie far from much of their logic, so the paths into the macros are reported apart
 group_path -name macro_pins -to $macro_inputs
