@@ -295,6 +295,9 @@ Channel rules
   must be discarded.
 * ``sc_ready`` must not depend on ``sc_valid``. The engine advances only while
   ``sc_ready`` is high, including while no pixel is offered.
+* Once a strip has started, ``sf_ready`` stays high until the edge that takes
+  its 4,096th sample, and ``ld_ready`` until the edge that takes the fill's
+  1,536th word, however the source paces valid. Neither takes more.
 * ``sf_last`` and ``ld_last`` are checked but do not end a strip or fill. The
   engine counts 4,096 samples and 1,536 words. A mismatch sets STATUS.SF_LAST
   or STATUS.LD_LAST.
@@ -339,10 +342,10 @@ least one idle cycle between packets.
      - LAST_DISP
      - read
      - 0x0000
-     - 7:4 ``dy`` and 1:0 ``dx`` of the last finished block, two's
-       complement
+     - 7:4 ``dy`` and 1:0 ``dx`` of the last block whose merge has ended,
+       two's complement
 
-Status reaches the ring within about ten ``ring_clk`` cycles of the event.
+Status reaches the ring within ten ``ring_clk`` cycles of the event.
 Software starts the engine after reset by writing 0x8000 to STATUS and 0x0001
 to CTRL.
 
@@ -387,11 +390,19 @@ Where requests meet
    * - ring reset in mid-transfer
      - ``ring_out_valid`` goes low within three ``ring_clk`` edges; a cut packet
        is never acted on; the engine completes the strips that have started
-   * - ring packet in the first cycle after a ring reset
-     - ignored, because the node waits for an idle cycle; the master retries it
+   * - ring packet in the first cycles after a ring reset, counting the
+       ``ring_clk`` edges after ``ring_rst_n`` rises from 1
+     - a run under way at edge 4 (byte 0 taken at edge 4 or earlier) is
+       dropped whole, with ``ring_out_valid`` low for all its bytes, and is
+       not acted on, so the master retries it; a packet whose byte 0 is
+       taken at edge 5 or later, after an idle cycle, is taken and passed
    * - write to STATUS in the same cycle as a new event
      - the event is kept; a write of 1 clears only the events that were set
        before it
    * - ENABLE cleared while a strip is staged but not loaded
      - its load still starts and the strip completes, because a strip that
        has started is always completed
+   * - ENABLE cleared, or a ring reset, while ``sf_ready`` or ``ld_ready`` is
+       up for a strip of which nothing has been taken
+     - the strip has started. It is taken whenever offered and completes, and
+       no later strip starts.

@@ -312,6 +312,10 @@ beam periods 6 and 7 of a slot before block 0.
      - selection of block ``b``
    * - ``224 + 128b`` to ``351 + 128b``
      - warp, merge and weight of block ``b``, beam ``j`` in beam period ``j``
+   * - ``238 + n``
+     - pixel ``n`` offered on ``sc_``, with ``sc_ready`` high
+   * - ``343 + 128b``
+     - merge of block ``b`` ends
    * - 4,320
      - end of strip: the bank is released for draining
 
@@ -431,8 +435,9 @@ Register ring
 =============
 
 The ring carries fixed packets of four bytes on ``ring_clk``. A node passes
-every byte on one ``ring_clk`` cycle later. Packets are separated by at least
-one idle cycle (``ring_in_valid`` low).
+every byte on one ``ring_clk`` cycle later, except after its reset (see
+below). Packets are separated by at least one idle cycle (``ring_in_valid``
+low).
 
 .. list-table:: Packet
    :header-rows: 1
@@ -449,14 +454,16 @@ one idle cycle (``ring_in_valid`` low).
      - data bits 7:0
 
 The engine's node address is 0x5C. A node restarts its byte count on every
-idle cycle, and acts only on a run of exactly four consecutive bytes. Its
+idle cycle, and acts only on a run of exactly four consecutive bytes. In a
+read run of another length, bytes 2 and 3 may still be replaced. Its
 address match is decided on byte 0 and its command on byte 1. For a read
 addressed to it, the node replaces bytes 2 and 3 with the register's value as
 they pass. For a write addressed to it, the node writes the register after
 byte 3 has been received, unless a fifth byte follows without an idle cycle,
 in which case the packet is ignored. After its reset ends a node ignores input
-until it has seen an idle cycle. The ring master retries a packet that does
-not return.
+until it has seen an idle cycle, and it drops each run that it ignores
+instead of passing it on (``ring_out_valid`` stays low), so that the run
+does not return. The ring master retries a packet that does not return.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -491,8 +498,8 @@ not return.
      - LAST_DISP
      - read
      - 0x0000
-     - displacement of the last finished block: bits 7:4 ``dy``, bits 1:0
-       ``dx``, both two's complement
+     - displacement of the last block whose merge has ended: bits 7:4 ``dy``,
+       bits 1:0 ``dx``, both two's complement
 
 Other addresses read as 0 and ignore writes. Writes to read-only registers are
 ignored.
@@ -503,10 +510,14 @@ ignored.
 * CRST is set by a compute reset and by a ring reset, and cleared by writing
   1. While it is set, no new strip starts.
 * ENABLE is permission to start a new strip. A strip starts when its staging
-  or its load begins. When ENABLE clears, every strip that has started is
-  completed, with its output and drain, and no later strip starts.
+  or its load begins, that is, when ``sf_ready`` or ``ld_ready`` rises for
+  it, whether or not anything is offered. When ENABLE clears, every strip
+  that has started is completed, with its output and drain, and no later
+  strip starts.
 
-ENABLE and CRST cross into ``clk`` through two-stage synchronizers. A new
+ENABLE and CRST cross into ``clk`` through two-stage synchronizers. A write
+to CTRL or STATUS takes effect at the second ``ring_clk`` edge after the one
+that takes byte 3, and strip starts follow it within five ``clk`` cycles. A new
 strip may start only when the synchronized ENABLE is 1, the synchronized
 CRST is 0, and CRST has been seen set in ``clk`` since the last compute reset.
 The last condition stops a strip from starting in the few cycles after a
@@ -580,15 +591,20 @@ Clocks and resets
      - 50 ns (20 MHz), asynchronous to ``clk``
      - 40 ns
 
+``ring_clk`` must run at 20 MHz whenever ``clk`` runs, or STRIPS can miss
+strips.
+
 Each reset is synchronized into its own domain for both assertion and
 release, so that no port control changes between clock edges.
 ``rst_n`` passes a two-stage synchronizer. Its output clears the port control
 registers (``sf_ready``, ``ld_ready``, ``st_valid``, ``st_last``,
 ``sc_valid``, ``sc_last``) through their data inputs, and one cycle later a
 third stage resets the rest of the domain. ``ring_rst_n`` does the same for
-``ring_out_valid`` and the ring logic. ``clk`` must run for at least four
-cycles, and ``ring_clk`` for four ``ring_clk`` cycles, while the reset is
-low. ``rst_n`` must stay low for at least three ``ring_clk`` cycles so that
+``ring_out_valid`` and the ring logic. At release the port controls stay low
+until the logic behind them has left reset, because each of them also takes
+registers of that logic, which hold their reset values until then. ``clk``
+must run for at least four cycles, and ``ring_clk`` for four ``ring_clk``
+cycles, while the reset is low. ``rst_n`` must stay low for at least three ``ring_clk`` cycles so that
 the ring sees it. In scan mode both synchronizers are bypassed from their
 pins.
 
@@ -602,7 +618,8 @@ A compute reset (``rst_n``) alone:
 * leaves the ring registers as they are and sets CRST, so no new strip starts
   until software clears CRST. The compound and history in memory must be
   cleared, and the sources must restart at the first sample of a strip and
-  the first word of a fill, before CRST is cleared.
+  the first word of a fill, before CRST is cleared;
+* loses the status events that have not reached the ring.
 
 A ring reset (``ring_rst_n``) alone:
 
@@ -610,9 +627,13 @@ A ring reset (``ring_rst_n``) alone:
   so ENABLE clears and CRST sets;
 * leaves the engine running. Strips that have started are completed, and no
   new strip starts until software clears CRST and sets ENABLE;
-* makes the node wait for an idle cycle before it takes a packet, so a packet
-  cut by the reset is never acted on, and one that starts in the first cycle
-  after the reset is ignored and retried by the master.
+* makes the node wait for an idle cycle before it takes a packet. With the
+  ``ring_clk`` edges after ``ring_rst_n`` rises counted from 1, the ring
+  logic leaves reset after edge 3. A run that is under way at edge 4 (its
+  byte 0 taken at edge 4 or earlier, or before the reset) is dropped whole.
+  ``ring_out_valid`` stays low for all its bytes and the node does not act
+  on it, so the master retries it. A packet whose byte 0 is taken at edge 5
+  or later, after an idle cycle, is taken and passed as usual.
 
 Clock gating
 ============
