@@ -123,7 +123,10 @@ Neighbours
 * The memory fabric commits a drain only when ``st_last`` has been
   transferred, and discards the words of a drain that ended without it.
 * The fabric and the subframe source may pause at any time with valid low.
-  A strip starts only when its samples and its fill are both complete.
+  ``sf_ready`` and ``ld_ready`` stay high until the last sample of a strip
+  and the last word of a fill are taken, so each is taken at the first edge
+  at which it is offered. The engine takes a strip only when its samples and
+  its fill are both complete.
 
 Resets
 ======
@@ -137,7 +140,10 @@ After a compute reset the software must clear the compound and history that
 the fabric holds for the strips in flight, return the subframe source to the
 first sample of a strip and the load to the first word of a fill, and then
 clear STATUS.CRST. After a ring reset the software clears STATUS.CRST and sets
-CTRL.ENABLE again.
+CTRL.ENABLE again. The node drops a packet whose byte 0 reaches it within the
+first four ``ring_clk`` edges after ``ring_rst_n`` rises, so the packet does
+not return, and the ring master must send again every packet that does not
+return.
 
 Scan
 ====
