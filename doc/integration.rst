@@ -177,23 +177,24 @@ each abuts a tie cell of the other value, ``revision_spare_0`` to ``_3``,
 whose output is unused. A bit is changed by moving its net from the output
 of its revision cell to that of its partner, one cell width away.
 The four pairs stand at the west end of the central band, beside the ring
-logic, between (33.6, 544.3) and (58.6, 563.2) um, each revision cell with
+logic, between (34.6, 544.3) and (46.1, 563.2) um, each revision cell with
 its partner abutting it on the east in the same row (``final.odb`` of run
-021; the specification's Revision field section gives how a metal change
+022; the specification's Revision field section gives how a metal change
 sets a bit).
 
 Spare cells
 -----------
 
 There are 66 clusters of 11 cells, 726 cells in all, or 1.79% of the
-other standard cells in the final database of run 021. Every standard cell
-lies within 150 um (Manhattan) of a cluster's centre (141.1 um at most in
-run 021's final database), measured by ``checks/floorplan_targets``. Their positions, mix and ties are given in the specification's
+other standard cells in the final database of run 022. Every standard cell
+lies within 150 um (Manhattan) of a cluster's centre (139.6 um at most in
+run 022's final database), measured by ``checks/floorplan_targets``. Their
+positions, mix and ties are given in the specification's
 Spare cells section, and ``spare_K_ROLE`` names each cell. A fix uses the
 nearest cluster. Its gates' inputs are moved from the tie nets to the logic's
 nets and their outputs wired to the loads, and the old driver's connection to
 those loads is cut. To use the flip-flop, which already hangs on a leaf of
-the ungated ``clk`` tree (17 of them through a leaf buffer of their own,
+the ungated ``clk`` tree (19 of them in run 022 through a leaf buffer of their own,
 ``clkbuf_spare*``, which the ECO stage adds), its SCE pin is moved from ``tie_high`` to a
 tie-low net and its RESET_B to the compute reset of the registers it joins.
 The spare flip-flops are in no scan chain, so a change that uses one leaves
@@ -207,11 +208,12 @@ The free sites hold sg13g2_decap_8 and sg13g2_decap_4 cells between VDD and
 VSS, placed before detailed routing, and plain fill where no decap fits or a
 diode reserve was left (see the specification's Decoupling cells section).
 The cells give 35.47 and 17.92 fF each (ngspice, the kit's netlist and
-typical models, 1.2 V, 25 C). The final database of run 021 holds 14,317
-sg13g2_decap_8 and 4,808 sg13g2_decap_4, 594 pF, about 2.4 times the 249 pF
-that the block switches in a cycle of the workload (43.05 mW at typical, an
-estimate, run 021). They fill 63.3% of the free site area; the north strip,
-the densest region, 49.2%. The chip's
+typical models, 1.2 V, 25 C). The final database of run 022 holds 14,043
+sg13g2_decap_8 and 4,813 sg13g2_decap_4, 584 pF, about 2.3 times the 252 pF
+that the block switches in a cycle of the workload (43.49 mW at typical, an
+estimate, run 022). In run 021 they filled 63.3% of the free site area, and
+the north strip, the densest region, 49.2%; the share was not measured on
+run 022. The chip's
 own decoupling must still cover the block's current steps, since the block's
 decaps hold only a few cycles' charge.
 
@@ -241,15 +243,14 @@ Timing models
 The Liberty models are written from the routed block with mode func, one
 corner per session, so that each model carries only its own corner's delays.
 The port budgets count from the mean clock arrival at the port registers:
-3.45 ns at the slow corner, 2.14 ns at typical and 1.41 ns at fast, and the
-port registers lie within 0.207 ns of it at slow (sign-off, run 021). The
-models of run 021 carry the clock insertion of ``clk``
-(``min_clock_tree_path`` to ``max_clock_tree_path``) from 1.06 to 4.25 ns at
-slow and from 0.44 to 1.74 ns at fast, and that of ``ring_clk`` from 0.37 to
-0.40 ns at slow and 0.16 to 0.17 ns at fast (rising edge, read from
-``views/``); run 011's models carried 1.00 to 3.57 ns for ``clk`` at slow.
-These are release 1.3's models, and sign-off's ``rebuilt`` check found them
-equal to those that run 021 built. The LEF abstract carries no antenna
+3.60 ns at the slow corner, 2.23 ns at typical and 1.47 ns at fast, and the
+port registers lie within 0.472 ns of it at slow (sign-off, run 022). The
+models of run 022 carry the clock insertion of ``clk``
+(``min_clock_tree_path`` to ``max_clock_tree_path``) from 1.09 to 4.19 ns at
+slow and from 0.46 to 1.78 ns at fast, and that of ``ring_clk`` from 0.38 to
+0.40 ns at slow and 0.16 to 0.18 ns at fast (read from ``views/``).
+Sign-off's ``rebuilt`` check found the committed models equal to those that
+run 022 built. The LEF abstract carries no antenna
 values, so the top level protects the block's inputs with diodes of its own.
 
 A model's setup and hold are single values, while the edge that reaches an
@@ -288,7 +289,7 @@ not on corner-specific rules. The power figure is computed at the typical
 corner from the bench's workload and is an estimate: 41.28 mW with the
 clock gating (run 017, release 1.2), against 62.62 mW without (run 011), and
 43.05 mW with the spare flip-flops and the placement of release 1.3
-(run 021). Because most
+(run 021), and 43.49 mW in run 022. Because most
 register groups are clocked only when they load, the block's power follows
 its traffic, and an idle or stalled engine is expected to draw less than the
 workload's figure (not measured).

@@ -915,11 +915,13 @@ removed first, because a net's far loads can lie behind one that stands next
 to its driver. Then every net of the cone, followed through eight levels of
 gates, that spans more than 300 um gets clusters of up to eight loads within
 150 um, each driven by a sg13g2_buf_4, on a trunk of sg13g2_buf_8 repeaters,
-one at the driver and then every 300 um towards the farthest cluster. On
-the routed layout of run 012 the ``stall`` group's 32 endpoints (24 gate
-enables and 8 A_MEN pins) meet setup at slow with 1.139 ns to spare
-(``checks/path_groups``, which lists the arrival at each), against 1.147 ns
-over 22 endpoints in run 011.
+one at the driver and then every 300 um towards the farthest cluster. The
+``stall`` path group holds every path that the stall register starts: the
+gate enables, the A_MEN pins, the hold multiplexers of the macro enable
+registers and the registers that load from the scheduler's strobes, 108
+endpoints. On the routed layout of run 022 they meet setup at slow with
+1.086 ns to spare, the worst at bank B's C1 macro's A_MEN
+(``checks/path_groups``, which lists the arrival at each).
 
 The macro clock advance is set by the macros' own branch from the clock root.
 At the slow corner it is 1.9 to 2.0 ns against an input hold need of up to
