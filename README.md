@@ -13,7 +13,7 @@ works on the other bank.
 
 ![routed block](runs/layout.png) ![clock gates](runs/layout_gates.png)
 
-The pictures (run 021, the release run of 1.3) show the routed
+The pictures (run 022) show the routed
 block: on the left its placement density, with the two macro columns (bank A
 west, bank B east, R and C0 above the central band, C1 and S below it) and
 the logic in the band and the middle channel; on the right the macros in
@@ -24,81 +24,68 @@ revision cells as a cyan R at the west end of the band. They are drawn by
 
 ## Targets and results
 
-Release 1.3 is signed off by run 021 (`runs/021-release.rst`): a plain
-fresh clone of commit 5d0d922 into an empty build folder, with the README's
-`make signoff` at its pinned thread counts and nothing pulled in. Release
-1.2's figures are from run 017 (`runs/017-release.rst`).
+The current build is run 022 (`runs/022-rtl-fixes.rst`), built in this
+checkout's build folder from commit 24064be with the thread counts given
+under Use, and signed off with the models of the next commit, which it
+wrote. Release 1.3's figures are from its release run, run 021
+(`runs/021-release.rst`).
 
-| target | specification | run 021 (release 1.3) | run 017 (release 1.2) | status |
+| target | specification | run 022 | run 021 (release 1.3) | status |
 |---|---|---|---|---|
-| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.235 ns | +0.259 ns | met |
-| hold, every corner and mode | slack >= 0 | +0.046 ns (fast) | +0.047 ns (fast) | met |
-| routed setup slack, `stall` group | >= 0 at slow | +2.019 ns, 32 endpoints (`checks/path_groups`) | +0.296 ns | met |
-| routed setup slack, `broadcast` group | >= 0 at slow | +4.518 ns, 144 endpoints | +4.112 ns | met |
-| routed setup slack, `macro_pins` group | >= 0 at slow | +2.019 ns, 608 endpoints | +1.082 ns | met |
-| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +0.540 / +2.537 ns, hold +0.594 / +0.256 ns, 37 gates | setup +0.296 / +2.642 ns, hold +0.681 / +0.255 ns | met |
+| compute clock, setup at slow corner with 5% OCV | 120 MHz, slack >= 0 | +0.408 ns | +0.235 ns | met |
+| hold, every corner and mode | slack >= 0 | +0.018 ns (fast) | +0.046 ns (fast) | met |
+| routed setup slack, `stall` group | >= 0 at slow | +1.086 ns, every path from the stall register, 108 endpoints (`checks/path_groups`) | +2.019 ns, gate enables and `A_MEN` only, 32 endpoints | met |
+| routed setup slack, `broadcast` group | >= 0 at slow | +3.723 ns, 154 endpoints, lane flags included | +4.518 ns, 144 endpoints | met |
+| routed setup slack, `macro_pins` group | >= 0 at slow | +1.086 ns, 608 endpoints | +2.019 ns | met |
+| clock-gate enables, `clock_gating` group | >= 0, both corners | setup +1.227 / +2.853 ns, hold +0.663 / +0.266 ns, 37 gates | setup +0.540 / +2.537 ns, hold +0.594 / +0.256 ns | met |
 | strip period (`bench_strip_cycles`) | under 4,400 cycles, design target 4,350 | 4,321 | 4,321 | met |
 | stall run (`bench_stall_run_cycles`) | under 50,000 cycles, bit-exact | 43,512, bit-exact | 43,512 | met |
-| cells | 31,000 planned, 62,000 ceiling | 30,715 after synthesis | 30,633 | met |
+| cells | 31,000 planned, 62,000 ceiling | 30,740 after synthesis | 30,715 | met |
 | outline | 1.6:1, long edges north and south | 1,962.24 x 1,226.40 um, frozen | same | met |
-| static IR drop | 3% per rail | 0.302% VDD, 0.153% VSS | 0.148% VDD, 0.119% VSS | met |
+| static IR drop | 3% per rail | 0.186% VDD, 0.120% VSS | 0.302% VDD, 0.153% VSS | met |
 | slew and capacitance | Liberty limits | 0 pins over | 0 pins over | met |
-| clock slew | 150 ps | 68.0 ps at typical | 96.7 ps | met |
-| port-register skew | 0.5 ns | 0.207 ns at slow | 0.378 ns | met |
+| clock slew | 150 ps | 121.8 ps at typical | 68.0 ps | met |
+| port-register skew | 0.5 ns | 0.472 ns at slow | 0.207 ns | met |
 | DRC | no marker | 0 markers | 0 markers | met |
 | LVS | clean | clean | clean | met |
-| power (typical corner, workload), goal | at most 50 mW | 43.05 mW (estimate) | 41.28 mW (estimate) | met |
-| spare cells | 1 to 2% of the cells, every cell within 150 um of a cluster | 726 cells in 66 clusters, 1.79%, worst 141.1 um | none | met |
-| decaps | in the free sites before detailed routing | 14,317 decap_8 and 4,808 decap_4, 594 pF, 63.3% of the free sites | none | met |
-| revision field | ID bits 3:0 from tie cells, each abutting a partner | 4 of 4, ID 0x5CE1 | constant ID | met |
-| release run | plain fresh clone of one commit, SIGNOFF PASS | SIGNOFF PASS, 5d0d922, 3 h 38 min | SIGNOFF PASS, ECO fix pulled in (see Status) | met |
+| power (typical corner, workload), goal | at most 50 mW | 43.49 mW (estimate) | 43.05 mW (estimate) | met |
+| spare cells | 1 to 2% of the cells, every cell within 150 um of a cluster | 726 cells in 66 clusters, 1.79%, worst 139.6 um | 726, 1.79%, worst 141.1 um | met |
+| decaps | in the free sites before detailed routing | 14,043 decap_8 and 4,813 decap_4, 584 pF | 14,317 and 4,808, 594 pF | met |
+| revision field | ID bits 3:0 from tie cells, each abutting a partner | 4 of 4, ID 0x5CE1 | 4 of 4 | met |
+| release run | plain fresh clone of one commit, SIGNOFF PASS | not made for run 022 | SIGNOFF PASS, 5d0d922, 3 h 38 min | open for run 022 |
 
 ## Status
 
-Release 1.3 readies the base layers for a metal-only ECO. Its RTL takes
-ID bits 3:0, the revision, from four tie cells, each abutting an unused cell
-of the other value (proved equal to the old ring unit by `make
-ring-revision-equiv`). Placement adds 66 clusters of 11 spare cells within
-150 um of every cell, and the ECO gives the spare flip-flops that the tree
-builder hung on branch nets a leaf buffer each. Routing places decaps in the
-free sites, and each ECO round takes them out and puts them back. The stall
-distribution sees through the global placer's buffers, which in 1.2 hid a
-1.26 mm net from it, and placement runs at a density of 0.65, at which the
-global route has no overflow.
+Run 022 is signed off: `SIGNOFF PASS sce: 30 passed; not applicable:
+frozen, levels, faults, record`, with `lock` (the bench now carrying the two
+new cases) and `rebuilt` passing and every own check passing.
+`runs/signoff.csv` is recorded from it. Against release 1.3 it carries
+three changes:
 
-Release 1.3 is signed off by run 021, a plain fresh clone of 5d0d922 beside
-the locked files: `SIGNOFF PASS sce: 30 passed; not applicable: frozen,
-levels, faults, record`, with `lock` and `rebuilt` passing and every own
-check passing. Its global route has no overflow and its detailed route no
-violation, and every database of the run equals that of the candidate
-build, run 020 (`runs/020-eco-base-candidate.rst`), whose record traces the
-clock-slew fix of the spare flip-flops and the margins. `runs/signoff.csv`
-is recorded from run 021, and `signoff run signoff/sce.toml --release` on
-the same build gives `SIGNOFF PASS sce: 31 passed; not applicable: frozen,
-levels, faults`, with `record` passing. Release 1.3 is tagged `v1.3` at the
-commit that records it. Under Verilator 5.032 the bench fails on a
-simulator fault, now traced (see Tools).
+* `sf_ready` and `ld_ready` count the transfer at the current edge from the
+  pins, so they stay high until the last sample of a strip or word of a
+  fill is taken, however the source paces it.
+* After a ring reset the node drops whole every run under way when its
+  logic leaves reset, and passes no byte while its logic is in reset, so
+  the master retries such a packet (the specification's Clocks and resets
+  section gives the edges).
+* The `stall` path group holds every path that the stall register starts,
+  and `broadcast` also each lane's `first_q` and `last_q`.
 
-The previous release, 1.2, is signed off by run 017: `SIGNOFF PASS sce: 30 passed; not
-applicable: frozen, levels, faults, record`, with every own check passing
-(commit d1fd55f's flow and models). Clock gating by load enable (37 gates in
-place of 14, see the specification's Clock gating section) takes the
-workload's power from 62.62 to 41.28 mW, under the 50 mW goal, with the
-bench bit-exact and unchanged. `signoff/pending` is empty.
+With the new netlist, placement at a density of 0.65 left 11 global-route
+overflows at the mouths of the middle channel, so the flow now places at
+0.63, at which the global route has none. Run 022 is not a release: no
+plain fresh clone of one commit has been built from it, so the last release
+remains 1.3 (tag `v1.3`, run 021). `signoff/pending` is empty.
 
-`signoff run signoff/sce.toml --release` on the same build gives `SIGNOFF
-PASS sce: 31 passed; not applicable: frozen, levels, faults`. Release 1.2 is
-tagged `v1.2` at the commit that records it.
-
-Release 1.2's release run is not the plain fresh clone of one commit that
-a release asks for: the ECO fix was pulled into the clone before its ECO
-stage, and a plain fresh clone of f26a58c was started and stopped in its
-ECO for lack of time. The stages before the ECO gave the same database in
-three fresh clones, which is the ground for taking run 017 as the release
-build.
-
-Before it, the signed-off release is 1.1 (commit d702dea, run 011, SIGNOFF
-PASS, 62.62 mW); release 1.0 (88ed98d, run 010) was not signed off.
+Earlier releases: 1.3 (commit 1529b2f, run 021, SIGNOFF PASS, tagged
+`v1.3`) readied the base layers for a metal-only change: the revision tie
+cells, 66 spare clusters and decaps in the free sites. 1.2 (run 017,
+tagged `v1.2`) added clock gating by load enable, 62.62 to 41.28 mW; its
+release build had an ECO fix pulled into the clone before its ECO stage.
+1.1 (commit d702dea, run 011) was signed off; 1.0 (88ed98d, run 010) was
+not. Under Verilator 5.032 the bench fails on a simulator fault (see
+Tools).
 
 ## Tools
 
@@ -131,17 +118,17 @@ The test command, which CI runs:
 | `make update-models` | copies the built Liberty models to `views/`, where sign-off compares them with each build |
 | `make duty` | share of the workload's cycles in which each clock gate is open (`flow/enable_duty.py`) |
 | `make power-breakdown` | power by cell class and flip-flop power by unit from sign-off's per-instance table |
-| `make ring-revision-equiv` | formal equivalence of the ring unit with its ID from a constant or from the revision tie cells, and a broken copy that must fail (`sby`, `yices`) |
+| `make ring-revision-equiv` | formal equivalence of the ring unit with its ID from a constant or from the revision tie cells, and a broken copy that must fail (`sby`, `yices`); it proves release 1.3's change and takes that unit from commit 1529b2f (`git show`), since the ring has changed since |
 | `make spare-reach` | the spare-cluster reach line of `checks/floorplan_targets`, seen to fail on a copy of the final database without cluster `spare_0` |
 | `make spare-clock` | the spare flip-flops' leaf-clock line of `checks/floorplan_targets`, seen to fail on a copy of the final database with `spare_30_flop` on a branch net |
 | `make nba-order` | the nonblocking-assignment order that Verilator 5.032 gets wrong, under each Verilator in `VERILATORS` (default: the one on `PATH`) |
 | `make decap-capacitance` | capacitance of sg13g2_decap_4 and sg13g2_decap_8 from the kit's netlist and typical models (ngspice) |
-| `make dma-head-equiv` | formal equivalence of the DMA unit with its drain buffer head selected by the read pointer or by the one-hot select (`sby`, `yices`) |
+| `make dma-head-equiv` | formal equivalence of the DMA unit with its drain buffer head selected by the read pointer or by the one-hot select (`sby`, `yices`); it takes the unit from commit 1529b2f, since the load ready has changed since |
 | `make picture`, `make picture-gates` | the two pictures in `runs/` from the routed database |
 
-The thread count is pinned for repeatable runs: the release was built with
-`make signoff THREADS=6 ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4
-SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`. The thread counts are part of each
+The thread count is pinned for repeatable runs: run 022 was built with
+`make signoff THREADS=4 ROUTE_THREADS=8 FINISH_THREADS=4 VIEW_THREADS=4
+SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record` (release 1.3 with `THREADS=6`). The thread counts are part of each
 stage's stamp, so give every make target of a build folder the same counts
 (`make update-models` and `make picture` too), or its stages are rebuilt.
 
