@@ -26,8 +26,8 @@ revision cells as a cyan R at the west end of the band. They are drawn by
 
 The current build is run 022 (`runs/022-rtl-fixes.rst`), built in this
 checkout's build folder from commit 24064be with the thread counts given
-under Use, and signed off with the models of the next commit, which it
-wrote. Release 1.3's figures are from its release run, run 021
+under Use, and signed off with the models that it wrote, committed in
+cc1590f. Release 1.3's figures are from its release run, run 021
 (`runs/021-release.rst`).
 
 | target | specification | run 022 | run 021 (release 1.3) | status |
