@@ -201,3 +201,14 @@ area is the standard-cell area.
      - 0
      - 0 (router), 0 (deck)
      - 754,239
+   * - :doc:`022-rtl-fixes`
+     - 08bb905 to 24064be
+     - ready until the last transfer, ring runs dropped after reset, full
+       stall group; global route at density 0.65 stopped with 11 overflows,
+       then at 0.63 routed, ECO, GDS, views, SIGNOFF PASS (30 passed)
+     - +0.408
+     - 0
+     - +0.018
+     - 11 at 0.65; 0 at 0.63
+     - 0 (router), 0 (deck)
+     - 754,355

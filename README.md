@@ -76,7 +76,9 @@ With the new netlist, placement at a density of 0.65 left 11 global-route
 overflows at the mouths of the middle channel, so the flow now places at
 0.63, at which the global route has none. Run 022 is not a release: no
 plain fresh clone of one commit has been built from it, so the last release
-remains 1.3 (tag `v1.3`, run 021). `signoff/pending` is empty.
+remains 1.3 (tag `v1.3`, run 021), although `signoff run signoff/sce.toml
+--release` on run 022's build passes (`SIGNOFF PASS sce: 31 passed; not
+applicable: frozen, levels, faults`). `signoff/pending` is empty.
 
 Earlier releases: 1.3 (commit 1529b2f, run 021, SIGNOFF PASS, tagged
 `v1.3`) readied the base layers for a metal-only change: the revision tie
