@@ -22,9 +22,7 @@ SRAM_LIB_SLOW := $(KIT)/sg13g2_sram/lib/$(MACRO_MASTER)_slow_1p08V_125C.lib
 # stage settings
 # ABC maps for 6 ns of logic, which leaves the rest of the 8.333 ns period to wires, clock skew and the registers
 ABC_DELAY_PS ?= 6000
-# Run 019's global placement at 0.70 crowded the mouths of the middle channel beside the R macros, and its global
-# route kept overflows there after 500 rounds. At 0.65 the same flow routed globally without overflow in 100, until
-# run 022's netlist left 11 there and along the west edge. At 0.63 that netlist routed without overflow in 100
+# at a higher density the global route overflows at the mouths of the middle channel and along the west edge
 PLACE_DENSITY ?= 0.63
 SDC_FUNC := constraints/func.sdc
 

@@ -123,9 +123,9 @@ Neighbours
 * The memory fabric commits a drain only when ``st_last`` has been
   transferred, and discards the words of a drain that ended without it.
 * The fabric and the subframe source may pause at any time with valid low.
-  ``sf_ready`` and ``ld_ready`` stay high until the last sample of a strip
-  and the last word of a fill are taken, so each is taken at the first edge
-  at which it is offered. The engine takes a strip only when its samples and
+  Once up for a strip or a fill, ``sf_ready`` and ``ld_ready`` stay high
+  until the strip's last sample or the fill's last word is taken, so each is
+  taken at the first edge at which it is offered. The engine takes a strip only when its samples and
   its fill are both complete.
 
 Resets
@@ -211,11 +211,10 @@ The cells give 35.47 and 17.92 fF each (ngspice, the kit's netlist and
 typical models, 1.2 V, 25 C). The final database of run 022 holds 14,043
 sg13g2_decap_8 and 4,813 sg13g2_decap_4, 584 pF, about 2.3 times the 252 pF
 that the block switches in a cycle of the workload (43.49 mW at typical, an
-estimate, run 022). In run 021 they filled 63.3% of the free site area, and
-the north strip, the densest region, 49.2%; the share was not measured on
-run 022. The chip's
-own decoupling must still cover the block's current steps, since the block's
-decaps hold only a few cycles' charge.
+estimate, run 022). They fill 62.3% of the free site area, and 49.8% in the
+north strip, the densest region (run 022). The chip's own decoupling must
+still cover the block's current steps, since the block's decaps hold only a
+few cycles' charge.
 
 Parasitics and constraints
 ==========================

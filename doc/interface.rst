@@ -295,9 +295,10 @@ Channel rules
   must be discarded.
 * ``sc_ready`` must not depend on ``sc_valid``. The engine advances only while
   ``sc_ready`` is high, including while no pixel is offered.
-* Once a strip has started, ``sf_ready`` stays high until the edge that takes
-  its 4,096th sample, and ``ld_ready`` until the edge that takes the fill's
-  1,536th word, however the source paces valid. Neither takes more.
+* Once ``sf_ready`` has risen for a strip, it stays high until the edge that
+  takes the strip's 4,096th sample, and once ``ld_ready`` has risen for a
+  fill, until the edge that takes its 1,536th word, however the source paces
+  valid. Neither takes more.
 * ``sf_last`` and ``ld_last`` are checked but do not end a strip or fill. The
   engine counts 4,096 samples and 1,536 words. A mismatch sets STATUS.SF_LAST
   or STATUS.LD_LAST.

@@ -204,8 +204,9 @@ Figures against release 1.3
      - 30,740 / 754,355 um2 / 3.302 m
      - 30,715 / 754,239 um2 / 3.298 m
    * - decaps
-     - 14,043 sg13g2_decap_8 and 4,813 sg13g2_decap_4, 584 pF
-     - 14,317 and 4,808, 594 pF
+     - 14,043 sg13g2_decap_8 and 4,813 sg13g2_decap_4, 584 pF, 62.3% of
+       the free site area (north strip 49.8%)
+     - 14,317 and 4,808, 594 pF, 63.3% (49.2%)
    * - spare cells, worst reach
      - 726 in 66 clusters, 1.79%, 139.6 um
      - the same, 141.1 um
@@ -227,7 +228,6 @@ Not run or open
 
 * No release run (plain fresh clone of one commit) was made of this build,
   and no release was tagged.
-* The decaps' share of the free site area was not measured on this build.
 * Hold at fast (+18 ps) and port skew (0.472 of 0.5 ns) have the smallest
   margins of any release so far; their causes were not traced.
 * The 76 registers on clock nets that also feed clock buffers (release 1.3)

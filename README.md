@@ -63,8 +63,8 @@ new cases) and `rebuilt` passing and every own check passing.
 three changes:
 
 * `sf_ready` and `ld_ready` count the transfer at the current edge from the
-  pins, so they stay high until the last sample of a strip or word of a
-  fill is taken, however the source paces it.
+  pins, so once up for a strip or a fill they stay high until its last
+  sample or word is taken, however the source paces it.
 * After a ring reset the node drops whole every run under way when its
   logic leaves reset, and passes no byte while its logic is in reset, so
   the master retries such a packet (the specification's Clocks and resets
